@@ -1,0 +1,21 @@
+// =============================================================================
+// sgdma_clock_mux.sv
+// Static clock select between functional and test clocks
+// =============================================================================
+
+module sgdma_clock_mux (
+    input  logic clk_func,
+    input  logic clk_test,
+    input  logic select_test,
+    output logic clk_out
+);
+
+    // select_test is static in every mode, so a plain mux cell is glitch-safe here
+    sg13g2_mux2_2 u_cell (
+        .A0 (clk_func),
+        .A1 (clk_test),
+        .S  (select_test),
+        .X  (clk_out)
+    );
+
+endmodule
