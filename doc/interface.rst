@@ -151,8 +151,10 @@ interleaved beat by beat: each frame's beats are contiguous on its port.
 Byte *i* of a frame is written to the host address that the tag's
 scatter-gather list gives for offset ``offset + i``. The frame's bytes
 reach host memory in 64-byte bursts, each requested once its data is in
-the frame buffer. A frame that can't be placed (see 5) is discarded and
-logged, and no byte of it is written. A port can accept the next frame's
+the frame buffer. A frame whose first byte can't be placed (see 5) is
+discarded and logged, and no byte of it is written. A frame that runs past
+the end of its tag's list has the bytes inside the list written, and the
+rest is discarded and logged (``OFFSET``). A port can accept the next frame's
 header while up to two frames are held in its buffer.
 
 **Transfer requests.** A request asks for ``length`` bytes of the tag's
@@ -253,6 +255,30 @@ are). IRQ_STATUS bit 0 is set when an entry enters the done log and bit 1
 when an entry enters the error log. ``rp_irq`` is high while
 ``IRQ_STATUS & CTRL[1:0]`` is not zero.
 
+The error log records the causes below.
+
+====  ===============  =======================================================
+Code  Cause            Condition
+====  ===============  =======================================================
+1     BAD_ELEMENT      element address bits above 39, LEN 0, address plus LEN
+                       above 2^40, or end offset above 2^32
+2     CHAIN_LIMIT      more than four chain elements in a row
+3     FETCH_RESP       SLVERR or DECERR on an element read
+4     WRITE_RESP       SLVERR or DECERR on a data write
+5     READ_RESP        SLVERR or DECERR on a data read
+6     OFFSET           walk below the current element or beyond the LAST
+                       element, or a frame in a range lost to replacement
+7     FRAME_LEN        frame of 0 or more than 1024 bytes or with last on the
+                       wrong beat, or a transfer request of length 0
+8     TAG_STATE        tag not valid, stale, bound to another port or
+                       direction, or a command refused in the tag's state
+9     REPLACED         an entry with bytes left was replaced
+====  ===============  =======================================================
+
+The drive port field of an entry is the port that found the error, or the
+tag's bound port for a command. A write or read response error is logged
+once for each failed burst.
+
 **Commands.** A COMMAND write takes the staging registers at 0x020 to
 0x030 as they are. Its ``rp_ack`` is given once the command has been
 accepted by the context manager, so a following access sees its effect in
@@ -302,7 +328,8 @@ the address of the element that follows it.
 
 A tag's data occupies offsets 0 upward, through the data elements in list
 order. An element is bad (``BAD_ELEMENT``) if ADDR has bits above 39 set,
-if LEN is 0, or if ADDR plus LEN is more than 2^40. More than four chain
+if LEN is 0, if ADDR plus LEN is more than 2^40, or if its end offset
+would pass 2^32. More than four chain
 elements in a row end the walk with ``CHAIN_LIMIT``. An error response to
 an element read ends the walk with ``FETCH_RESP``.
 
@@ -358,8 +385,9 @@ flight and has moved only bytes in order (``next`` equals start plus bytes
 moved) is replaced. Before it is dropped, its ``next`` is written back to
 the context as the current element's new start (a retire request), so a
 later refill returns only the bytes not yet moved. Last, an entry behind
-its tag's walk position is replaced, only while no other entry can be
-freed and every frame or request of the port waits for an entry. Its tag
+its tag's walk position, or a current element with a gap, is replaced,
+only while no other entry can be freed and every frame or request of the
+port waits for an entry. Its tag
 then gets an ``REPLACED`` error, and any later frame for the lost range
 gets an ``OFFSET`` error.
 

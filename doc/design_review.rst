@@ -1,0 +1,113 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings, fixes and covering runs
+.. ============================================================================
+
+===============================
+Planet-SGDMA design review
+===============================
+
+1 Findings
+==========
+
+The architecture was worked through for faults in ordinary operation, at
+its limits, on errors and mode changes, and against its area, timing,
+clock and power budgets. Only faults shown by a concrete case are kept.
+Findings R1 to R12, m1 and m2 were fixed before design work began. S1 to
+S5 are further cases, whose fixes changed the walk and tracker rules and
+added the capture timing run. Every fix is now part of the Planet-SGDMA
+specification.
+
+The table below gives each failing case, its severity, the fix, and the run
+that covers it. Runs named ``test=`` are testbench runs.
+
+====  ========================================  ========  ========================================  ==============================
+ID    Failing case                              Severity  Fix                                       Covered by
+====  ========================================  ========  ========================================  ==============================
+R1    A 1 KB inbound frame inside one element   serious   Host bursts of at most 64 bytes inside    test=throughput
+      was one 128-beat burst, requested only              one 64-byte block, each requested once    (``header_latency_cycles`` at
+      when all of it was in the slot, so its              its bytes are in the slot.                most 12)
+      first AW came at cycle 132 or later.
+R2    The return path had the spine stage and   serious   No stage on the slice-to-top wires, the   test=throughput, slow-corner
+      the slice input register in one cycle,              end offset stored so the cover check      sign-off timing and flat
+      giving AW at cycle 13 and 128 / 141 =               needs no adder, and the latency table     timing of the slice-to-top
+      90.8%.                                              recounted to 11 registers.                paths
+R3    SRAM clock to output is 5.15 to 5.39 ns   serious   Every SRAM output registered raw beside   placed timing at the slow
+      at the slow corner, so the cover check              the macro, with selection and rotation    corner, then sign-off setup in
+      (about 1.8 ns with wire) and the inbound            in the next cycle.                        every mode
+      read, rotate and arbitrate path (about
+      7.7 ns) failed.
+R4    AXI4 does not interleave W, so 64-bit     serious   One staged 64-byte burst per slice and    test=workload (aggregate rate
+      slice beats left every other W cycle                direction, W sent at 128 bits a cycle     without throttling)
+      idle, and four slices writing reached               from a full stage, one burst of read
+      only 1.08 GB/s.                                     buffer per slice.
+R5    17 tags interleaved on one port, each     serious   A miss inside the current element is a    test=reorder (more tags than
+      with one 4 KB element, evicted each                 refill, current elements are replaced     entries, and at the limit),
+      other's entries, and every later frame              first, an entry behind the walk with      model check of the walk and
+      became an offset error.                             bytes left only when the port can take    tracker
+                                                          no other work, and the reorder limit is
+                                                          stated.
+R6    A tag ended while its last frame waited   serious   End drains through the bound port, and    test=end_abort (end with a
+      behind other bursts, so completion came             completion follows the last write         frame in flight, host memory
+      before the data landed, or a later walk             response. Abort discards.                 checked at completion)
+      found a cleared context.
+R7    After ``rst_n`` or ``reg_rst_n`` alone,   serious   Four-phase level handshake with each      test=resets (each reset alone
+      toggle handshakes repeated an access or             side's reset synchronized into the        in mid-traffic, an access in
+      acknowledged one that never ran, and                other, and the memory fabric port and     the first cycle after each
+      outstanding AXI reads returned stale                link layers in the core reset domain.     reset)
+      data to a reset requester.
+R8    An abort cleared the context while an     serious   Valid, busy and generation flops per      model check of the message
+      element read was outstanding, and the               tag, the generation carried in walks,     protocol with each
+      walk then wrote it back and sent an                 elements and entries, end and abort       counterexample as a bench
+      element, reviving the tag or corrupting             acknowledged by the port before a         test, test=end_abort (abort
+      its next I/O.                                       restart, and stale walks answered with    during a walk, tag reuse)
+                                                          an error.
+R9    A read error gave a good outbound frame,  serious   ``dpN_tx_error``, a completion for every  test=errors (AXI error
+      a request stopped by a bad element never            request, response checks, an address      injection, bad elements, chain
+      ended, a chain loop walked forever, and             plus length check, a chain limit, and     loop)
+      an element near 2^40 wrapped to 0.                  the tag and cause in the log with
+                                                          ``rp_irq``.
+R10   MBIST started through the live TAP        serious   A start holds the core until it is idle,  test=mbist (start during
+      during traffic switched the BIST enable             each SRAM is disabled for a cycle around  traffic), MBIST and TAP runs
+      while a frame was written, and overwrote            every BIST enable change, and a core      on both final netlists
+      live contexts.                                      reset must follow.
+R11   With horizontal SRAM strips, about 840    serious   Vertical strips facing a buffer band,     global route of the slice
+      signals had to pass one strip on 674                host-side logic west and link-side logic  without overflow, congestion
+      vertical tracks.                                    east, and data crossing on Metal5 under   map
+                                                          a stated track budget.
+R12   4,640 tracker flops and about 1,080 port  serious   Estimate raised to 476,000 um2 (slice     first synthesis cell count and
+      flops took 363,000 um2, against 370,000             about 930 x 1,860 um, top about 1,330 x   area in runs/, outline at RTL
+      um2 estimated for all slice cells.                  7,550 um), and the outline derived again  freeze
+                                                          from the first synthesis.
+m1    The 11-bit length field allows 2,047      minor     Frames of 0 or more than 1,024 bytes are  test=errors
+      bytes, which would overrun a 1 KB slot.             discarded as ``FRAME_LEN``, and a slot
+                                                          is capped at 128 beats.
+m2    A chain from TAP flops on the bare        minor     Chains stay on one tree, with a lockup    hold in shift mode at
+      ``tck`` tree into flops on the                      latch where they must change.             sign-off, scan shift
+      multiplexed core tree failed shift hold                                                       simulation through every chain
+      by nanoseconds.
+S1    With 17 inbound tags, 2 KB elements and   serious   Entries advance ``next`` as in-order      test=reorder
+      in-order 1 KB frames, a replaced entry              bytes move, a replaced current element
+      lost its byte count, the refill                     is written back by a RETIRE request, and
+      restarted it, and finished elements                 an entry with gaps is never replaced as
+      filled the tracker.                                 refillable.
+S2    The list had no defined end, so an        serious   LAST flag on data elements, zero-length   test=errors
+      overrun wrote to arbitrary host memory,             data elements bad, and a walk beyond the
+      and zero-length elements with a chain               LAST element an offset error.
+      back looped forever.
+S3    A replaced current element could not be   serious   A walk request says whether the port      test=reorder
+      recovered once its tag walked on.                   holds the current element, the current
+                                                          element is returned too when it is not
+                                                          held, and a held current entry is locked
+                                                          while its tag's walk is in flight.
+S4    An outbound request that skipped 16       serious   Entries behind the walk position may      test=skip
+      elements hung its port, because the                 also be replaced when a transfer request
+      skipped elements' entries could be                  waits and no frame in the port's slots
+      neither freed nor replaced.                         can free one.
+S5    Scan capture between the ``tck``,         serious   A capture timing run of its own           the capture timing run, not
+      register and core trees was never timed,            (``test_mode`` 1, ``scan_en`` 0, every    run yet
+      so hold on the crossing paths went                  tree on ``tck``, both corners), with
+      unchecked.                                          hold fixed on the crossing paths.
+====  ========================================  ========  ========================================  ==============================
+
+The capture timing run of S5 has not been set up or run yet.
