@@ -411,9 +411,11 @@ rst_n        Core state is cleared: every tag becomes not valid, tracker
              valid outputs and ``dpN_*_ready`` go low and
              ``m_axi_bready`` and ``m_axi_rready`` are low during reset.
              The memory fabric and link layers are reset with ``rst_n`` and
-             must drop their transactions too. A register access in flight
-             is answered after the core leaves reset, with read data 0 and
-             no write performed. Contexts left in the SRAMs are never used.
+             must drop their transactions too. A register access that the
+             port had already accepted is answered after the core leaves
+             reset, with read data 0 and no write performed. An access
+             raised while the core is in reset waits and is then served
+             normally. Contexts left in the SRAMs are never used.
 reg_rst_n    The register port's ``reg_clk`` side is cleared: ``rp_ack`` and
              ``rp_irq`` go low. A core access in flight completes in the
              core, and its acknowledge is not shown to the host. Core state
