@@ -250,8 +250,10 @@ A read of ERR_LOG or DONE_LOG returns the oldest entry and removes it. An
 empty log reads 0. Each log holds 16 entries. When the error log is full a
 new error is dropped and STATUS bit 2 is set until the log is read empty.
 The done log can't overflow, because at most 16 ends or aborts can be
-outstanding (STATUS bit 3 stays high, and a COMMAND write waits, while 16
-are). IRQ_STATUS bit 0 is set when an entry enters the done log and bit 1
+outstanding, counting unread done log entries. While 16 are, STATUS bit 3
+is high, and an end or abort command is refused and logged with cause
+``TAG_STATE``. A refused command does not wait, so firmware can always read
+the done log. IRQ_STATUS bit 0 is set when an entry enters the done log and bit 1
 when an entry enters the error log. ``rp_irq`` is high while
 ``IRQ_STATUS & CTRL[1:0]`` is not zero.
 
