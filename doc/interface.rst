@@ -144,17 +144,19 @@ dpN_xdone_error        out    1      the request ended early
 
 **Inbound frames.** A frame has ``ceil(length/8)`` beats. Bytes beyond the
 length in the last beat are ignored. A frame whose length is 0 or more
-than 1024, or whose ``last`` comes on another beat, is accepted in full,
-discarded and logged (``FRAME_LEN``). Frames of one tag may arrive in any
+than 1024 is accepted in full, discarded and logged (``FRAME_LEN``). A
+frame whose ``last`` comes on another beat is accepted in full and logged
+(``FRAME_LEN``), and its bytes from the next burst on are discarded. Frames of one tag may arrive in any
 order and interleaved with other tags' frames on the port, but not
 interleaved beat by beat: each frame's beats are contiguous on its port.
 Byte *i* of a frame is written to the host address that the tag's
 scatter-gather list gives for offset ``offset + i``. The frame's bytes
 reach host memory in 64-byte bursts, each requested once its data is in
 the frame buffer. A frame whose first byte can't be placed (see 5) is
-discarded and logged, and no byte of it is written. A frame that runs past
-the end of its tag's list has the bytes inside the list written, and the
-rest is discarded and logged (``OFFSET``). A port can accept the next frame's
+discarded and logged, and no byte of it is written. A frame whose later
+bytes can't be placed (it runs past the end of its tag's list, or a later
+walk fails) may have its leading bytes written, and the rest is discarded
+and logged. A port can accept the next frame's
 header while up to two frames are held in its buffer.
 
 **Transfer requests.** A request asks for ``length`` bytes of the tag's
