@@ -1,0 +1,63 @@
+# ==============================================================================
+# place.tcl
+# Global placement, scan stitching, legalization and repair
+# ==============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+read_db $::env(IN_DB)
+read_checked_constraints
+tool_hooks place
+set_routing_layers -signal $signal_layers
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ------------------------------------------------------------------------------
+# Global placement and scan
+# ------------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density
+
+# Chains follow the placement, so that shift wiring stays short. The chain
+# ports' exceptions matched no path before the stitching, and are read again.
+stitch_scan_chains $scan_chains $scan_band $first_stages
+read_checked_constraints
+
+# ------------------------------------------------------------------------------
+# Legalization and repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+connect_supplies
+
+# ------------------------------------------------------------------------------
+# Checks and reports
+# ------------------------------------------------------------------------------
+
+check_placement -verbose -report_file_name $reports/5_place_placement.rpt
+check_macros $macro_orients
+check_grid
+check_constrained_endpoints
+
+estimate_parasitics -placement
+report_stage_timing 5_place
+report_design_area
+report_cell_usage > $reports/5_place_cells.txt
+
+set file [open $reports/5_place_area.txt w]
+puts $file [format "%-28s %12.1f" cell_area_um2 [cell_area_after_scan]]
+puts $file [format "%-28s %12.1f" macro_area_um2 [macro_area]]
+set core [[block] getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+puts $file [format "%-28s %12.3f" utilization [expr {([cell_area_after_scan] + [macro_area]) / $core_area}]]
+close $file
+
+write_stage place

@@ -1,0 +1,70 @@
+# ==============================================================================
+# settings.tcl
+# Slice layout settings by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Standard cells after scan insertion plus SRAMs, over the core
+set utilization     0.50
+set aspect_ratio    2.0
+set core_margin     {7.56 7.56 4.80 4.80}
+
+set sram_master     RM_IHPSG13_2P_256x32_c2_bm_bist
+set macro_orients   {R90 R270}
+
+# Buffer band between the pin edges of a port's two strips, and the rows kept
+# off each strip across and along it
+set band_width      40.32
+set halo_x          4.80
+set halo_y          9.45
+
+# Share of the free width west of the strips: the host side (tracker,
+# realigners, host interface) holds about 70% of the registers outside the
+# frame buffers, the link side (inbound path, splitter) the rest
+set west_share      0.70
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set pin_layer       Metal3
+set pin_pitch       0.84
+set host_spread     2.0
+set host_patterns   {clk rst_n hw_* hr_* el_* err_* test_mode scan_en scan_in* scan_out* mbist_*}
+set port0_patterns  {dp0_*}
+set port1_patterns  {dp1_*}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set signal_layers   Metal2-Metal5
+set top_layer       Metal5
+set route_adjustments {Metal2 0.45 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# Metal5 straps sit between two rails: wider ones leave the rails' via
+# stacks to TopMetal1 no room.
+set rail_width      0.44
+set strap_metal5    {width 1.40 pitch 75.60 offset 20.09}
+set strap_top1      {width 2.20 pitch 37.80 offset 9.00}
+set sram_via_rows   1
+
+# ------------------------------------------------------------------------------
+# Placement and repair
+# ------------------------------------------------------------------------------
+
+set place_density   0.62
+set scan_chains     4
+set scan_band       15.12
+
+# First stages of the synchronizer wrappers, which no chain may end on
+set first_stages    {*stage\[0\]*}
+set setup_margin    0.0
+set hold_margin     0.05

@@ -1,0 +1,64 @@
+# ==============================================================================
+# settings.tcl
+# Top layout settings by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Spine on the west side, the four slices stacked east of it, and a strip on
+# the east edge for the drive ports' buffers
+set core_margin     {7.56 7.56 4.80 4.80}
+set spine_width     350.40
+set channel_height  18.90
+set port_strip      30.24
+
+set slice_master    sgdma_slice
+set sram_masters    {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set macro_orients   {R0 MX R90}
+
+# Context SRAMs stand turned (pins east) in the middle of the spine, with
+# the AXI side of the host arbiter west of them
+set sram_west_band  100.80
+set sram_gap        15.12
+set halo_x          4.80
+set halo_y          7.56
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set pin_layer       Metal3
+set pin_layer_south Metal2
+set pin_pitch       0.84
+set host_patterns   {m_axi_* rp_* clk rst_n reg_clk reg_rst_n}
+set test_patterns   {tck tms tdi tdo trst_n test_mode scan_en scan_in* scan_out*}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set signal_layers   Metal2-TopMetal1
+set top_layer       TopMetal2
+set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set rail_width      0.44
+set strap_top1      {width 2.20 pitch 37.80 offset 9.00}
+set strap_top2      {width 8.00 pitch 60.00 offset 10.00}
+set tap_length      20.00
+
+# ------------------------------------------------------------------------------
+# Placement and repair
+# ------------------------------------------------------------------------------
+
+set place_density   0.60
+set scan_chains     4
+set scan_band       15.12
+set first_stages    {*stage\[0\]*}
+set setup_margin    0.0
+set hold_margin     0.05

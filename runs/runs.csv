@@ -1,0 +1,23 @@
+run,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,area_um2,note
+slice-01,sgdma_slice,6_groute,0.041,0.000,-0.221,854,,923780,first full RTL 36905 cells; Metal2 adjustment 0.65
+slice-02,sgdma_slice,5_place,,,,,,,stopped: chain ports unconstrained after stitching; see slice_scan_chain_constraints.rst
+slice-03,sgdma_slice,6_groute,-0.270,-1.114,-0.226,48,,900837,RTL 35882 cells
+slice-04,sgdma_slice,5_place,-0.643,-32.070,-0.201,,,904800,RTL 35991 cells; reset recovery through buffer chains; see slice_reset_tree.rst
+slice-05,sgdma_slice,6_groute,0.153,0.000,-0.244,32,,900309,crosstalk repairs off; RTL 35608 cells
+slice-06,sgdma_slice,6_groute,0.235,0.000,-0.245,174,,,band 50.4 um
+slice-07,sgdma_slice,6_groute,0.190,0.000,-0.244,6,,900309,band 40.3 um; Metal2 adjustment 0.50
+slice-08,sgdma_slice,6_groute,0.374,0.000,-0.241,6,,906407,cell density 40% at band ends
+slice-09,sgdma_slice,6_groute,0.082,0.000,-0.244,9,,,Metal2 adjustment 0.45; RTL 35689 cells
+slice-10,sgdma_slice,6_groute,-0.060,-0.120,-0.246,4,,899846,one row of cuts at SRAM supply crossings
+slice-t2,sgdma_slice,6_groute,0.170,0.000,-0.242,23,,899462,trial on netlist of slice-10: band 45.4 um with band-end density
+slice-t3,sgdma_slice,6_groute,0.126,0.000,-0.246,3,,902287,trial on netlist of slice-10: no band-end density
+slice-t4,sgdma_slice,6_groute,-0.189,-0.190,-0.220,16,,899505,trial on netlist of slice-10: band 43.2 um on the gcell grid
+slice-t5,sgdma_slice,6_groute,-0.015,-0.015,-0.245,7,,899246,trial on netlist of slice-10: two cuts a rail stack
+slice-t6,sgdma_slice,6_groute,0.140,0.000,-0.244,109,,903138,trial on netlist of slice-10: band 80.6 um at 50% density
+slice-t7,sgdma_slice,6_groute,-0.029,-0.057,-0.247,23,,899075,trial on netlist of slice-10: band 30.2 um
+slice-t9,sgdma_slice,6_groute,0.215,0.000,-0.243,44,,900554,trial on netlist of slice-10: band 45.4 um fenced to SRAM registers
+slice-11,sgdma_slice,6_groute,0.260,0.000,-0.248,45,,657696,RTL 26421 cells; flow as slice-t3
+slice-12,sgdma_slice,6_groute,0.363,0.000,-0.247,38,,651861,host pins spread over twice their span; RTL 26421 cells
+top-01,sgdma_top,5_place,0.282,0.000,-0.137,,,898515,first top placement on slice views of slice-05
+top-02,sgdma_top,5_place,0.151,0.000,-0.214,,,899843,slice views of slice-11; chains end off synchronizer first stages
+top-03,sgdma_top,5_place,0.258,0.000,-0.224,,,902635,slice views of slice-12
