@@ -9,7 +9,6 @@ module sgdma_input_register #(
     input  logic             clk,
     input  logic             rst_n,
     input  logic             scan_en,
-    input  logic             block,
 
     input  logic             in_valid,
     output logic             in_ready,
@@ -35,7 +34,7 @@ module sgdma_input_register #(
             in_ready  <= 1'b0;
         end else begin
             out_valid <= valid_next;
-            in_ready  <= !valid_next && !block;
+            in_ready  <= !valid_next;
         end
     end
 

@@ -37,7 +37,6 @@ module sgdma_reorder_tracker #(
     output logic                walk_held,
     input  logic                walk_grant,
     output logic [1:0]          walk_busy,
-    output logic [1:0][7:0]     walk_busy_tag,
 
     // Retire requests
     output logic                retire_valid,
@@ -138,9 +137,7 @@ module sgdma_reorder_tracker #(
     logic [10:0]      walk_record_limit  [2];
     logic [DEPTH-1:0] walk_record_held   [2];
 
-    assign walk_busy        = walk_record;
-    assign walk_busy_tag[0] = walk_record_tag[0];
-    assign walk_busy_tag[1] = walk_record_tag[1];
+    assign walk_busy = walk_record;
 
     // =========================================================================
     // Pipeline registers
@@ -186,6 +183,7 @@ module sgdma_reorder_tracker #(
     logic             last_ok;
     logic             evict_start;
     logic [DEPTH-1:0] victim;
+    logic [1:0]       client_refused;
 
     // Entries a lookup or claim in flight points at are never replaced or filled
     assign in_use = (t2_valid ? t2_vector : '0) | (t3_valid ? t3_vector : '0);
@@ -223,8 +221,9 @@ module sgdma_reorder_tracker #(
 
     assign refill_ok = need_room && (|refill_candidates) && !retire_valid;
 
-    // Last resort: nothing else can free an entry and every client waits
-    assign last_ok = fill_blocked && !(|refill_candidates) && (&client_stuck) &&
+    // Last resort: nothing else can free an entry and every client waits,
+    // on a walk of its own or for its turn to walk
+    assign last_ok = fill_blocked && !(|refill_candidates) && (&(client_stuck | client_refused)) &&
                      !t2_valid && !t3_valid && (|last_candidates) && !replaced_valid;
 
     assign evict_start = (refill_ok || last_ok) && !evict_follow;
@@ -381,6 +380,18 @@ module sgdma_reorder_tracker #(
     end
 
     assign invalidate_done = t2_valid && (t2_kind == KIND_INVALIDATE);
+
+    // A miss whose walk was not sent, because the slice has a walk in flight,
+    // leaves the client retrying. Its last lookup tells whether it still waits.
+    for (genvar c = 0; c < 2; c++) begin : g_refused
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                client_refused[c] <= 1'b0;
+            end else if (t2_lookup && (t2_client == c)) begin
+                client_refused[c] <= t2_miss && !t2_walked;
+            end
+        end
+    end
 
     // Retire and replaced reports
     always_ff @(posedge clk or negedge rst_n) begin

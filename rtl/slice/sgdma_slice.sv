@@ -242,21 +242,26 @@ module sgdma_slice #(
     logic [1:0] inbound_idle;
     logic [1:0] outbound_idle;
     logic       host_idle;
+    logic       hold_settled;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            start_q    <= 1'b0;
-            mbist_done <= 1'b0;
-            mbist_fail <= 1'b0;
+            start_q      <= 1'b0;
+            mbist_done   <= 1'b0;
+            mbist_fail   <= 1'b0;
+            hold_settled <= 1'b0;
         end else begin
-            start_q    <= mbist_start;
-            mbist_done <= test_done;
-            mbist_fail <= test_fail;
+            start_q      <= mbist_start;
+            mbist_done   <= test_done;
+            mbist_fail   <= test_fail;
+            hold_settled <= core_hold;
         end
     end
 
-    // The buffers are quiet once the hold is on and no host transfer is owed
-    assign core_idle = host_idle && (&inbound_idle) && (&outbound_idle);
+    // The drive port readys are flops, so they are low from the second cycle
+    // of the hold. The buffers are quiet from then on, once no host transfer
+    // is owed.
+    assign core_idle = hold_settled && host_idle && (&inbound_idle) && (&outbound_idle);
     assign quiet     = core_hold && core_idle;
 
     sgdma_mbist #(
@@ -319,7 +324,6 @@ module sgdma_slice #(
     logic [1:0]          walk_held;
     logic [1:0]          walk_grant;
     logic [1:0][1:0]     walk_busy;
-    logic [1:0][1:0][7:0] walk_busy_tag;
     logic [1:0]          retire_valid;
     logic [1:0][7:0]     retire_tag;
     logic [1:0][1:0]     retire_gen;
@@ -449,7 +453,6 @@ module sgdma_slice #(
             .walk_held        (walk_held[p]),
             .walk_grant       (walk_grant[p]),
             .walk_busy        (walk_busy[p]),
-            .walk_busy_tag    (walk_busy_tag[p]),
             .retire_valid     (retire_valid[p]),
             .retire_tag       (retire_tag[p]),
             .retire_gen       (retire_gen[p]),
@@ -723,7 +726,6 @@ module sgdma_slice #(
         .walk_held             (walk_held),
         .walk_grant            (walk_grant),
         .walk_busy             (walk_busy),
-        .walk_busy_tag         (walk_busy_tag),
         .retire_valid          (retire_valid),
         .retire_tag            (retire_tag),
         .retire_gen            (retire_gen),

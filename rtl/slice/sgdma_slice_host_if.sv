@@ -115,7 +115,6 @@ module sgdma_slice_host_if (
     input  logic [1:0]              walk_held,
     output logic [1:0]              walk_grant,
     input  logic [1:0][1:0]         walk_busy,
-    input  logic [1:0][1:0][7:0]    walk_busy_tag,
     input  logic [1:0]              retire_valid,
     input  logic [1:0][7:0]         retire_tag,
     input  logic [1:0][1:0]         retire_gen,
@@ -524,12 +523,12 @@ module sgdma_slice_host_if (
     logic       take_walk;
     logic       take_retire;
 
-    // One walk per tag in the slice: a tag with a walk in flight waits
+    // One walk in flight per slice. The top keeps a second walk of the slice
+    // in its one input place until the first has finished, and a retire
+    // queued behind it could then never make the room that the first walk's
+    // elements need.
     for (genvar p = 0; p < 2; p++) begin : g_walk_guard
-        assign walk_free[p] = !((walk_busy[0][0] && walk_busy_tag[0][0] == walk_tag[p]) ||
-                                (walk_busy[0][1] && walk_busy_tag[0][1] == walk_tag[p]) ||
-                                (walk_busy[1][0] && walk_busy_tag[1][0] == walk_tag[p]) ||
-                                (walk_busy[1][1] && walk_busy_tag[1][1] == walk_tag[p]));
+        assign walk_free[p] = (walk_busy == 4'b0000);
         assign walk_ok[p]   = walk_valid[p] && walk_free[p];
     end
 
@@ -600,20 +599,22 @@ module sgdma_slice_host_if (
     logic [117:0] response_head;
     logic         response_head_port;
 
+    // Under the memory test hold a response is dropped once offered, so the
+    // top's walks finish even when the tracker waits on a retire that the
+    // top no longer takes. The core is reset after the test in any case.
     sgdma_input_register #(
         .WIDTH (118)
     ) u_response (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
-        .block     (hold),
         .in_valid  (el_rsp_valid),
         .in_ready  (el_rsp_ready),
         .in_data   ({el_rsp_tag, el_rsp_gen, el_rsp_port, el_rsp_start, el_rsp_end, el_rsp_addr,
                      el_rsp_current, el_rsp_last, el_rsp_error}),
         .out_valid (response_head_valid),
         .out_data  (response_head),
-        .out_pop   (|rsp_take)
+        .out_pop   ((|rsp_take) || hold)
     );
 
     assign {rsp_tag, rsp_gen, response_head_port, rsp_start, rsp_end, rsp_addr,
@@ -638,7 +639,6 @@ module sgdma_slice_host_if (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
-        .block     (hold),
         .in_valid  (el_cmd_valid),
         .in_ready  (el_cmd_ready),
         .in_data   ({el_cmd_tag, el_cmd_port, el_cmd_abort}),

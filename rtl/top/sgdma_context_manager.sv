@@ -302,8 +302,12 @@ module sgdma_context_manager
 
     logic [3:0]       command_wait;
 
+    // A command waits on the slice's responses only once the command before
+    // it has left. Until then the slice may need those responses to finish
+    // the earlier command, so its walks go on.
     for (genvar s = 0; s < 4; s++) begin : g_command_wait
-        assign command_wait[s] = (command_phase == COMMAND_ISSUE) && (issue_slice_command == 2'(s));
+        assign command_wait[s] = (command_phase == COMMAND_ISSUE) && (issue_slice_command == 2'(s)) &&
+                                 !el_cmd_valid[s];
     end
 
     // =========================================================================
@@ -372,8 +376,9 @@ module sgdma_context_manager
     assign reread_request = !queue_empty && !walk_active && sram_free && slice_open[queue_head.slice];
     assign command_ready  = (command_phase == COMMAND_WAITING) && !hold && ((command_code == CMD_START) || sram_free);
 
+    // Acknowledgements read the context, so they wait out a memory test hold
     for (genvar s = 0; s < 4; s++) begin : g_ack_request
-        assign ack_request[s] = ack_valid[s] && sram_free;
+        assign ack_request[s] = ack_valid[s] && sram_free && !hold;
     end
 
     assign ack_any   = |ack_request;

@@ -9,7 +9,6 @@ module sgdma_host_arbiter
     input  logic              clk,
     input  logic              rst_n,
     input  logic              scan_en,
-    input  logic              hold,
     output logic              idle,
 
     // Host write channel, one lane per slice
@@ -115,6 +114,8 @@ module sgdma_host_arbiter
     logic [3:0][2:0]  write_last_slot;
     logic [3:0][7:0]  write_length;
 
+    // Slice requests are taken under the memory test hold as well, because a
+    // slice finishes the bursts it has asked for before it reports idle
     for (genvar s = 0; s < 4; s++) begin : g_write_input
         /* verilator lint_off UNUSEDSIGNAL */
         logic [6:0] last_byte;
@@ -127,7 +128,7 @@ module sgdma_host_arbiter
             .clk       (clk),
             .rst_n     (rst_n),
             .scan_en   (scan_en),
-            .accept    (!hold),
+            .accept    (1'b1),
             .in_valid  (hw_req_valid[s]),
             .in_ready  (hw_req_ready[s]),
             .in_data   ({hw_req_addr[s], hw_req_bytes[s], hw_req_port[s], hw_req_tag[s]}),
@@ -568,7 +569,7 @@ module sgdma_host_arbiter
             .clk       (clk),
             .rst_n     (rst_n),
             .scan_en   (scan_en),
-            .accept    (!hold),
+            .accept    (1'b1),
             .in_valid  (hr_req_valid[s]),
             .in_ready  (hr_req_ready[s]),
             .in_data   ({hr_req_addr[s], hr_req_bytes[s], hr_req_port[s], hr_req_tag[s]}),

@@ -78,15 +78,17 @@ module sgdma_registers
 
     // Sources without a ready wait one entry deep. A report that finds its
     // holding register still occupied is dropped and counts as an overflow.
-    error_entry_t [2:0] held_entry;
-    logic [2:0]         held_valid;
-    logic [2:0]         report_valid;
-    error_entry_t [2:0] report_entry;
+    error_entry_t [3:0] held_entry;
+    logic [3:0]         held_valid;
+    logic [3:0]         report_valid;
+    error_entry_t [3:0] report_entry;
+    logic               command_refuse;
 
-    assign report_valid    = {read_error_valid, write_error_valid, walk_error_valid};
+    assign report_valid    = {command_refuse, read_error_valid, write_error_valid, walk_error_valid};
     assign report_entry[0] = '{cause: walk_error_cause, port: walk_error_port, tag: walk_error_tag};
     assign report_entry[1] = '{cause: ERR_WRITE_RESP, port: write_error_port, tag: write_error_tag};
     assign report_entry[2] = '{cause: ERR_READ_RESP, port: read_error_port, tag: read_error_tag};
+    assign report_entry[3] = '{cause: ERR_TAG_STATE, port: access_wdata[10:8], tag: access_wdata[7:0]};
 
     // Slice reports
     logic [3:0]               slice_valid;
@@ -116,14 +118,14 @@ module sgdma_registers
     end
 
     // One entry a cycle into the log, held reports before slices
-    logic [2:0]   held_take;
+    logic [3:0]   held_take;
     logic [3:0]   slice_grant;
     logic         slice_take;
     logic         log_push_valid;
     error_entry_t log_push_entry;
 
     always_comb begin
-        held_take      = 3'b000;
+        held_take      = 4'b0000;
         log_push_valid = 1'b1;
         log_push_entry = slice_entry[0];
 
@@ -136,6 +138,9 @@ module sgdma_registers
         end else if (held_valid[2]) begin
             held_take[2]   = 1'b1;
             log_push_entry = held_entry[2];
+        end else if (held_valid[3]) begin
+            held_take[3]   = 1'b1;
+            log_push_entry = held_entry[3];
         end else begin
             log_push_valid = slice_valid != 4'b0000;
             for (int s = 0; s < 4; s++) begin
@@ -146,7 +151,7 @@ module sgdma_registers
         end
     end
 
-    assign slice_take = (held_valid == 3'b000) && (slice_valid != 4'b0000);
+    assign slice_take = (held_valid == 4'b0000) && (slice_valid != 4'b0000);
     assign slice_pop  = slice_take ? slice_grant : 4'b0000;
 
     sgdma_round_robin #(
@@ -159,9 +164,9 @@ module sgdma_registers
         .grant   (slice_grant)
     );
 
-    logic [2:0] held_drop;
+    logic [3:0] held_drop;
 
-    for (genvar h = 0; h < 3; h++) begin : g_held
+    for (genvar h = 0; h < 4; h++) begin : g_held
         assign held_drop[h] = report_valid[h] && held_valid[h] && !held_take[h];
 
         always_ff @(posedge clk or negedge rst_n) begin
@@ -174,7 +179,8 @@ module sgdma_registers
             end
         end
 
-        // AXI errors have a fixed cause, so only port and tag are held
+        // AXI errors and refused commands have a fixed cause, so only port
+        // and tag are held
         if (h == 0) begin : g_any_cause
             error_entry_t held_place;
 
@@ -303,9 +309,8 @@ module sgdma_registers
     // Access sequencing
     // =========================================================================
 
-    typedef enum logic [1:0] {
+    typedef enum logic {
         ACCESS_IDLE,
-        ACCESS_ROOM,
         ACCESS_COMMAND
     } access_phase_t;
 
@@ -323,10 +328,11 @@ module sgdma_registers
     assign command_write        = write_now && decode_command && (access_wdata[17:16] != 2'b00);
     assign command_end_or_abort = access_wdata[17];
 
-    // An end or abort waits while sixteen are outstanding
-    assign command_start_now = (command_write && !(command_end_or_abort && outstanding_full)) ||
-                               ((access_phase == ACCESS_ROOM) && !outstanding_full) ||
-                               (read_now && decode_tag_state);
+    // An end or abort while sixteen are outstanding is refused at once and
+    // logged. Waiting would hold the register port, so the done log that
+    // frees the count could never be read.
+    assign command_refuse    = command_write && command_end_or_abort && outstanding_full;
+    assign command_start_now = (command_write && !command_refuse) || (read_now && decode_tag_state);
 
     assign error_pop = read_now && decode_error_log && !error_empty;
     assign done_pop  = read_now && decode_done_log && !done_empty;
@@ -369,16 +375,8 @@ module sgdma_registers
                 ACCESS_IDLE: begin
                     if (command_start_now) begin
                         access_phase <= ACCESS_COMMAND;
-                    end else if (command_write) begin
-                        access_phase <= ACCESS_ROOM;
                     end else if (access_valid) begin
                         access_done <= 1'b1;
-                    end
-                end
-
-                ACCESS_ROOM: begin
-                    if (!outstanding_full) begin
-                        access_phase <= ACCESS_COMMAND;
                     end
                 end
 
@@ -387,10 +385,6 @@ module sgdma_registers
                         access_phase <= ACCESS_IDLE;
                         access_done  <= 1'b1;
                     end
-                end
-
-                default: begin
-                    access_phase <= ACCESS_IDLE;
                 end
             endcase
         end
@@ -488,7 +482,7 @@ module sgdma_registers
             irq_status[1] <= error_push || (irq_status[1] && !(write_now && decode_irq_status && access_wdata[1]));
 
             // Overflow holds until a read empties the error log
-            if (held_drop != 3'b000 || (log_push_valid && error_full)) begin
+            if (held_drop != 4'b0000 || (log_push_valid && error_full)) begin
                 overflow <= 1'b1;
             end else if (read_now && decode_error_log && (error_count <= 5'd1) && !error_push) begin
                 overflow <= 1'b0;

@@ -313,6 +313,7 @@ module sgdma_top (
     logic core_clk;
     logic register_clk;
     logic core_rst_n;
+    logic tap_rst_n;
 
     sgdma_clock_mux u_core_clock_mux (
         .clk_func    (clk),
@@ -333,6 +334,13 @@ module sgdma_top (
         .rst_n_in  (rst_n),
         .test_mode (test_mode),
         .rst_n_out (core_rst_n)
+    );
+
+    sgdma_reset_sync u_tap_reset (
+        .clk       (tck),
+        .rst_n_in  (trst_n),
+        .test_mode (test_mode),
+        .rst_n_out (tap_rst_n)
     );
 
     // The top's own chains are stitched by the scan flow
@@ -429,7 +437,7 @@ module sgdma_top (
 
     sgdma_tap u_tap (
         .tck         (tck),
-        .trst_n      (trst_n),
+        .trst_n      (tap_rst_n),
         .tms         (tms),
         .tdi         (tdi),
         .tdo         (tdo),
@@ -453,7 +461,7 @@ module sgdma_top (
         .WIDTH (11)
     ) u_mbist_status_sync (
         .clk   (tck),
-        .rst_n (trst_n),
+        .rst_n (tap_rst_n),
         .d     ({core_hold, mbist_fail, mbist_done}),
         .q     ({tap_mbist_hold, tap_mbist_fail, tap_mbist_done})
     );
@@ -753,7 +761,6 @@ module sgdma_top (
         .clk               (core_clk),
         .rst_n             (core_rst_n),
         .scan_en           (scan_en),
-        .hold              (core_hold),
         .idle              (host_idle),
         .hw_req_valid      (hw_req_valid),
         .hw_req_ready      (hw_req_ready),
@@ -824,8 +831,20 @@ module sgdma_top (
         .m_axi_rready      (m_axi_rready)
     );
 
-    // MBIST may start once no walk and no AXI transaction is in flight
-    assign core_idle = context_idle && host_idle;
+    // MBIST may start once no walk and no AXI transaction is in flight. The
+    // walk request readys are flops, so they are low only from the second
+    // cycle of the hold.
+    logic hold_settled;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            hold_settled <= 1'b0;
+        end else begin
+            hold_settled <= core_hold;
+        end
+    end
+
+    assign core_idle = hold_settled && context_idle && host_idle;
 
     // =========================================================================
     // Slices
