@@ -375,7 +375,8 @@ beyond the current element                 the current element first if the
                                            becomes current
 =========================================  ==================================
 
-A walk of a tag runs only when no other walk of that tag is in flight.
+A walk of a tag runs only when no other walk of that tag is in flight, and
+a slice has at most one walk in flight at a time.
 A walk that is in flight when its tag ends or aborts is completed, but
 its context write-back and its responses are dropped.
 
@@ -428,8 +429,11 @@ trst_n       The TAP returns to Test-Logic-Reset with IDCODE selected. The
              MBIST start level is released, which ends an MBIST hold.
 ===========  =================================================================
 
-After each reset ends, the first access in the next cycle of its domain is
-served normally.
+After ``rst_n`` or ``reg_rst_n`` ends, the first access in the next cycle of
+its domain is served normally. The TAP's reset is released through a
+synchronizer on ``tck``, so the TAP stays in Test-Logic-Reset for the first
+two rising edges of ``tck`` after ``trst_n`` rises and takes ``tms`` from the
+third edge on.
 
 7 Test access port and MBIST
 ============================

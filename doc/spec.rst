@@ -246,8 +246,8 @@ hr_dat_valid      in   1      no ready
 hr_dat_data       in   64     host byte lanes, lanes outside the burst
                               are don't care
 hr_dat_last       in   1      last beat of each burst
-hr_dat_error      in   1      on every beat of a burst whose response had
-                              an error
+hr_dat_error      in   1      from the beat whose response had an error
+                              to the end of its burst
 hr_dat_port       in   1      the request's port
 ================  ===  =====  ===============================================
 
@@ -295,8 +295,11 @@ el_ack_port       out  1
 ================  ===  =====  ===============================================
 
 The responses of one walk are contiguous, never interleaved with another
-walk's responses to the same slice. The slice sends at most one WALK per tag
-at a time and no RETIRE of a tag with a walk in flight. A RETIRE has no
+walk's responses to the same slice. A slice has at most one WALK in flight
+at a time, for either port, and sends no RETIRE of a tag with a walk in
+flight. One walk per tag would be enough for the context, but a second walk
+parked in the top's input register could then hold back the RETIRE that the
+first walk's tracker fill waits for, and the slice would deadlock. A RETIRE has no
 response. Section 4 gives the rules for both.
 
 Every command gets exactly one acknowledgement, once the port has finished
