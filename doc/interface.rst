@@ -280,7 +280,7 @@ Code  Cause            Condition
 ====  ===============  =======================================================
 
 The drive port field of an entry is the port that found the error, or the
-tag's bound port for a command. A write or read response error is logged
+drive port field of the COMMAND write for a refused command. A write or read response error is logged
 once for each failed burst.
 
 **Commands.** A COMMAND write takes the staging registers at 0x020 to
