@@ -280,8 +280,8 @@ Code  Cause            Condition
 ====  ===============  =======================================================
 
 The drive port field of an entry is the port that found the error, or the
-drive port field of the COMMAND write for a refused command. A write or read response error is logged
-once for each failed burst.
+port written with a refused command. A write or read response error is
+logged once for each failed burst.
 
 **Commands.** A COMMAND write takes the staging registers at 0x020 to
 0x030 as they are. Its ``rp_ack`` is given once the command has been
