@@ -122,10 +122,11 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
 # Stages 2 to 6: floorplan, scan swap, power grid, placement, global route
 # ------------------------------------------------------------------------------
 
-# $(1) level, $(2) stage, $(3) script, $(4) input, $(5) further outputs
+# $(1) level, $(2) stage, $(3) script, $(4) input, $(5) further outputs,
+# $(6) further scripts that the stage sources
 define layout_stage
-$(BUILD)/$(1)/$(2).key: $(4) $(3) $(call COMMON_SCRIPTS,$(1)) $($(1).sdc) $(filter $(BUILD)/%,$($(1).lefs) $($(1).slow) $($(1).fast)) FORCE
-	$$(call write_key,$$@,$(4) $(3) $(call COMMON_SCRIPTS,$(1)) $($(1).sdc) $(filter $(BUILD)/%,$($(1).lefs) $($(1).slow) $($(1).fast)),$(5))
+$(BUILD)/$(1)/$(2).key: $(4) $(3) $(6) $(call COMMON_SCRIPTS,$(1)) $($(1).sdc) $(filter $(BUILD)/%,$($(1).lefs) $($(1).slow) $($(1).fast)) FORCE
+	$$(call write_key,$$@,$(4) $(3) $(6) $(call COMMON_SCRIPTS,$(1)) $($(1).sdc) $(filter $(BUILD)/%,$($(1).lefs) $($(1).slow) $($(1).fast)),$(5))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -137,13 +138,14 @@ endef
 $(eval $(call layout_stage,sgdma_slice,2_floorplan,$(FLOW)/sgdma_slice/floorplan.tcl,$(SLICE)/1_synth.v))
 $(eval $(call layout_stage,sgdma_slice,3_scan,$(FLOW)/scan_swap.tcl,$(SLICE)/2_floorplan.odb))
 $(eval $(call layout_stage,sgdma_slice,4_pdn,$(FLOW)/sgdma_slice/pdn.tcl,$(SLICE)/3_scan.odb))
-$(eval $(call layout_stage,sgdma_slice,5_place,$(FLOW)/place.tcl,$(SLICE)/4_pdn.odb,OUT_DEF=$(SLICE)/5_place.def OUT_NETLIST=$(SLICE)/5_place.v))
+$(eval $(call layout_stage,sgdma_slice,5_place,$(FLOW)/place.tcl,$(SLICE)/4_pdn.odb,OUT_DEF=$(SLICE)/5_place.def OUT_NETLIST=$(SLICE)/5_place.v,$(FLOW)/scan_stitch.tcl $(FLOW)/sgdma_slice/regions.tcl))
 $(eval $(call layout_stage,sgdma_slice,6_groute,$(FLOW)/global_route.tcl,$(SLICE)/5_place.odb,OUT_DEF=$(SLICE)/6_groute.def))
 
 $(eval $(call layout_stage,sgdma_top,2_floorplan,$(FLOW)/sgdma_top/floorplan.tcl,$(TOP)/1_synth.v))
 $(eval $(call layout_stage,sgdma_top,3_scan,$(FLOW)/scan_swap.tcl,$(TOP)/2_floorplan.odb))
 $(eval $(call layout_stage,sgdma_top,4_pdn,$(FLOW)/sgdma_top/pdn.tcl,$(TOP)/3_scan.odb))
-$(eval $(call layout_stage,sgdma_top,5_place,$(FLOW)/place.tcl,$(TOP)/4_pdn.odb,OUT_DEF=$(TOP)/5_place.def OUT_NETLIST=$(TOP)/5_place.v))
+$(eval $(call layout_stage,sgdma_top,5_place,$(FLOW)/place.tcl,$(TOP)/4_pdn.odb,OUT_DEF=$(TOP)/5_place.def OUT_NETLIST=$(TOP)/5_place.v,$(FLOW)/scan_stitch.tcl))
+$(eval $(call layout_stage,sgdma_top,6_groute,$(FLOW)/global_route.tcl,$(TOP)/5_place.odb,OUT_DEF=$(TOP)/6_groute.def))
 
 # The DEF and netlist come with their database
 %/5_place.def %/5_place.v: %/5_place.odb ;
@@ -188,14 +190,15 @@ endef
 $(eval $(call picture,sgdma_slice,$(SLICE)/5_place.def,$(SLICE)/pictures/placed.png,layout))
 $(eval $(call picture,sgdma_slice,$(SLICE)/6_groute.def,$(SLICE)/pictures/congestion.png,congestion))
 $(eval $(call picture,sgdma_top,$(TOP)/5_place.def,$(TOP)/pictures/placed.png,layout))
-pictures: $(SLICE)/pictures/placed.png $(SLICE)/pictures/congestion.png $(TOP)/pictures/placed.png
+$(eval $(call picture,sgdma_top,$(TOP)/6_groute.def,$(TOP)/pictures/congestion.png,congestion))
+pictures: $(SLICE)/pictures/placed.png $(SLICE)/pictures/congestion.png $(TOP)/pictures/placed.png $(TOP)/pictures/congestion.png
 
 # ------------------------------------------------------------------------------
 # Goals
 # ------------------------------------------------------------------------------
 
 slice: $(SLICE)/6_groute.odb $(SLICE)/pictures/placed.png $(SLICE)/pictures/congestion.png
-top: $(TOP)/5_place.odb $(TOP)/pictures/placed.png
+top: $(TOP)/6_groute.odb $(TOP)/pictures/placed.png $(TOP)/pictures/congestion.png
 layout: slice top
 
 # CI: the slice through global placement. Each stage stops on an unconstrained
@@ -214,3 +217,6 @@ equivalence: $(SLICE)/5_place.v
 
 clean-layout:
 	rm -rf $(SLICE) $(TOP)
+
+# Checks at every landing, which read the targets above
+-include mk/ci.mk

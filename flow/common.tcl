@@ -145,6 +145,57 @@ proc make_layout_tracks {top_layer} {
     }
 }
 
+# Cells that the repairs put inside a placement region join its group when
+# they share a net with one of its members or with a macro beside it, such as
+# the tie cells of the SRAM pins and the buffers of the members' own nets;
+# the legalizer moves the rest out of the region.
+proc claim_region_cells {} {
+    set reach [dbu 2.0]
+    foreach region [[block] getRegions] {
+        set group [lindex [$region getGroups] 0]
+        set box [lindex [$region getBoundaries] 0]
+        set members [dict create]
+        foreach inst [$group getInsts] {
+            dict set members $inst 1
+        }
+        foreach inst [[block] getInsts] {
+            set macro [$inst getBBox]
+            if {[[$inst getMaster] isBlock]
+                    && [$macro xMin] <= [$box xMax] + $reach && [$macro xMax] >= [$box xMin] - $reach
+                    && [$macro yMin] <= [$box yMax] + $reach && [$macro yMax] >= [$box yMin] - $reach} {
+                dict set members $inst 1
+            }
+        }
+        set claimed 0
+        foreach inst [[block] getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
+                continue
+            }
+            set near 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    if {[dict exists $members [$other getInst]]} {
+                        set near 1
+                    }
+                }
+            }
+            if {$near} {
+                $group addInst $inst
+                incr claimed
+            }
+        }
+        puts "region [$region getName]: $claimed cells of the repairs joined"
+    }
+}
+
 # Slack figures of a stage: setup at the slow corner, hold at the fast one
 proc report_stage_timing {stage} {
     set wns  [worst_slack -max -corner slow]

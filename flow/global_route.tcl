@@ -15,6 +15,9 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The router writes the report only when some edge is over, so one left by
+# an earlier run would be counted again
+file delete $reports/6_groute_congestion.rpt
 global_route -allow_congestion -congestion_iterations 50 \
     -congestion_report_file $reports/6_groute_congestion.rpt
 
@@ -22,14 +25,16 @@ global_route -allow_congestion -congestion_iterations 50 \
 # the tracks needed beyond the adjusted capacity
 set overflow 0
 set edges 0
-set channel [open $reports/6_groute_congestion.rpt]
-foreach line [split [read $channel] "\n"] {
-    if {[regexp {congestion:(\d+)} $line -> congestion]} {
-        incr overflow $congestion
-        incr edges
+if {[file exists $reports/6_groute_congestion.rpt]} {
+    set channel [open $reports/6_groute_congestion.rpt]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {congestion:(\d+)} $line -> congestion]} {
+            incr overflow $congestion
+            incr edges
+        }
     }
+    close $channel
 }
-close $channel
 set file [open $reports/6_groute_overflow.txt w]
 puts $file [format "%-24s %10d" overflow $overflow]
 puts $file [format "%-24s %10d" gcell_edges_over $edges]

@@ -28,12 +28,18 @@ foreach {control visible} {
 # The viewer draws no heat map without its window, so each gcell edge of the
 # router's congestion report is drawn as an obstruction: vertical overflow
 # on TopMetal2, horizontal on TopMetal1, over the macros and an empty core.
+# A route with no edge over leaves no report, and the map shows the layout alone.
 if {$::env(KIND) eq "congestion"} {
     set tech [ord::get_db_tech]
     set layers [dict create Vertical [$tech findLayer TopMetal2] Horizontal [$tech findLayer TopMetal1]]
-    set channel [open $::env(CONGESTION)]
+    set report ""
+    if {[file exists $::env(CONGESTION)]} {
+        set channel [open $::env(CONGESTION)]
+        set report [read $channel]
+        close $channel
+    }
     set direction ""
-    foreach line [split [read $channel] "\n"] {
+    foreach line [split $report "\n"] {
         regexp {violation type: (\w+)} $line -> direction
         if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
             odb::dbObstruction_create $block [dict get $layers $direction] \
@@ -41,7 +47,6 @@ if {$::env(KIND) eq "congestion"} {
                 [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
         }
     }
-    close $channel
     lappend options -display_option [list "Nets/*" false]
     lappend options -display_option [list "Instances/StdCells/*" false]
 }

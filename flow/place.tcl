@@ -16,7 +16,16 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # Global placement and scan
 # ------------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density
+# Regions of the level, where it has any
+if {[file exists $::env(FLOW_DIR)/$level/regions.tcl]} {
+    source $::env(FLOW_DIR)/$level/regions.tcl
+}
+
+set routability {}
+if {[info exists place_routability]} {
+    set routability [list -routability_driven -routability_target_rc_metric $place_routability]
+}
+global_placement -timing_driven {*}$routability -density $place_density
 
 # Chains follow the placement, so that shift wiring stays short. The chain
 # ports' exceptions matched no path before the stitching, and are read again.
@@ -31,10 +40,12 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+claim_region_cells
 detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+claim_region_cells
 detailed_placement
 connect_supplies
 

@@ -21,3 +21,7 @@ slice-12,sgdma_slice,6_groute,0.363,0.000,-0.247,38,,651861,host pins spread ove
 top-01,sgdma_top,5_place,0.282,0.000,-0.137,,,898515,first top placement on slice views of slice-05
 top-02,sgdma_top,5_place,0.151,0.000,-0.214,,,899843,slice views of slice-11; chains end off synchronizer first stages
 top-03,sgdma_top,5_place,0.258,0.000,-0.224,,,902635,slice views of slice-12
+slice-t10,sgdma_slice,6_groute,0.139,0.000,,28,,,trial: flow of slice-12 on the netlist of slice-13 (26446 cells)
+slice-13,sgdma_slice,6_groute,0.248,0.000,-0.245,0,,652857,band and B-side placement regions; pairs at the slice ends; see slice_band_ends.rst
+top-04,sgdma_top,6_groute,-2.403,-722.809,-0.214,160323,,901314,first global route of the top on slice views of slice-13; report lists 20000 edges; see top_global_route.rst
+top-t1,sgdma_top,6_groute,-2.393,-375.343,-0.222,160182,,,trial: TopMetal1 open over the slices in their abstract

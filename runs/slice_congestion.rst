@@ -66,3 +66,6 @@ of port 0's band. The congestion map is
 ``build/sgdma_slice/pictures/congestion.png``. The ends of the bands stay
 the slice's limit on wiring between the two sides, and this stage is not yet
 met.
+
+The band ends were cleared later by placement regions and a new position of
+the pairs, as the record Slice, band ends describes.

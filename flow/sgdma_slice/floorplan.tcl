@@ -123,13 +123,16 @@ set free_width   [expr {$core_width - 2 * $strip_width - $band_width - 2 * $halo
 set column_x     [expr {$margin_left + $halo_x + $west_share * $free_width}]
 set column_x     [expr {round($column_x / $site_width) * $site_width}]
 set east_strip_x [expr {$column_x + $strip_width + $band_width}]
-set half_height  [expr {$core_height / 2}]
+set end_gap      [expr {$end_rows * $row_height}]
 
 foreach port {0 1} {
-    # Port 0 in the north half, port 1 in the south half, each centred
-    set half_bottom [expr {$margin_bottom + (1 - $port) * $half_height}]
-    set y [expr {$half_bottom + ($half_height - $strip_height) / 2}]
-    set y [expr {$margin_bottom + round(($y - $margin_bottom) / $row_height) * $row_height}]
+    # Port 0 at the north end, port 1 at the south end, on whole rows
+    if {$port == 0} {
+        set rows [expr {floor(($core_height - $end_gap - $strip_height) / $row_height)}]
+        set y [expr {$margin_bottom + $rows * $row_height}]
+    } else {
+        set y [expr {$margin_bottom + $end_gap}]
+    }
     lassign [dict get $ports $port] west east
     place_macro -macro_name [$west getName] -location [list $column_x $y] -orientation R90 -exact
     place_macro -macro_name [$east getName] -location [list $east_strip_x $y] -orientation R270 -exact

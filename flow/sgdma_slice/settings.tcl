@@ -21,6 +21,11 @@ set band_width      40.32
 set halo_x          4.80
 set halo_y          9.45
 
+# Each pair stands at its end of the slice, three rows from the core edge,
+# where the halo leaves no row. The outer end of its band is closed, so every
+# wire out of the band crosses a strip or leaves by the inner end.
+set end_rows        3
+
 # Share of the free width west of the strips: the host side (tracker,
 # realigners, host interface) holds about 70% of the registers outside the
 # frame buffers, the link side (inbound path, splitter) the rest
@@ -60,11 +65,27 @@ set sram_via_rows   1
 # Placement and repair
 # ------------------------------------------------------------------------------
 
-set place_density   0.62
-set scan_chains     4
-set scan_band       15.12
+set place_density     0.62
+set scan_chains       4
+set scan_band         15.12
+
+# The placer makes room where its routes pass 70% of the capacity: at its
+# default of 100%, single tracks stayed over in the host-side logic
+set place_routability 0.70
 
 # First stages of the synchronizer wrappers, which no chain may end on
-set first_stages    {*stage\[0\]*}
-set setup_margin    0.0
-set hold_margin     0.05
+set first_stages      {*stage\[0\]*}
+set setup_margin      0.0
+set hold_margin       0.05
+
+# ------------------------------------------------------------------------------
+# Placement regions
+# ------------------------------------------------------------------------------
+
+# MBIST registers that repeat the B outputs; the host read select as width,
+# height, gap to the strip's halo and offset from the pair's inner end; the
+# B input drivers as width and height, with the pins that they drive (um)
+set bist_raw_registers {u_mbist.rdata_raw*}
+set host_read_region   {200.0 22.68 60.0 100.0}
+set fill_region        {144.0 22.68}
+set fill_pins          {^B_(DIN|ADDR|MEN|WEN|REN)}
