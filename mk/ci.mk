@@ -1,0 +1,51 @@
+# ==============================================================================
+# ci.mk
+# Checks run at every landing
+# ==============================================================================
+
+.PHONY: test check-function check-early check-floorplan check-floorplan-test
+
+SIGNOFF ?= signoff
+CI_OUT  := $(BUILD)/ci
+
+# ------------------------------------------------------------------------------
+# Function: lock, design description, testbench and mutants on the RTL
+# ------------------------------------------------------------------------------
+
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+check-function:
+	@mkdir -p $(CI_OUT)
+	$(SIGNOFF) run signoff/sgdma_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
+
+# ------------------------------------------------------------------------------
+# Constraints and taps before routing: the placed slice, the synthesized top
+# ------------------------------------------------------------------------------
+
+check-early: $(SLICE)/5_place.def $(TOP)/1_synth.v
+	@mkdir -p $(CI_OUT)
+	$(SIGNOFF) run signoff/sgdma_slice.toml --early $(SLICE)/5_place.def --out $(CI_OUT)/early_slice
+	$(SIGNOFF) run signoff/sgdma_top.toml --early $(TOP)/1_synth.v --out $(CI_OUT)/early_top
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan targets on the placed slice, and the check's own bad case
+# ------------------------------------------------------------------------------
+
+check-floorplan: $(SLICE)/5_place.def
+	FLOORPLAN_DEF=$(SLICE)/5_place.def openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-test:
+	@mkdir -p $(CI_OUT)
+	@FLOORPLAN_DEF=tests/cases/floorplan_bad/slice_bad.def FLOORPLAN_SETTINGS=tests/cases/floorplan_bad/settings.tcl \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(CI_OUT)/floorplan_bad.log 2>&1; status=$$?; \
+	  sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(CI_OUT)/floorplan_bad.log > $(CI_OUT)/floorplan_bad.failed; \
+	  if [ $$status -eq 1 ] && cmp -s $(CI_OUT)/floorplan_bad.failed tests/cases/floorplan_bad/expected_failures.txt; \
+	  then echo "floorplan check on its bad case: fails as expected"; \
+	  else echo "floorplan check on its bad case: did not fail as expected"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Everything at a landing
+# ------------------------------------------------------------------------------
+
+test: check-function ci equivalence check-early check-floorplan check-floorplan-test
+	@echo "6 passed, 0 failed"
