@@ -589,7 +589,7 @@ section 2.1 states. The following rules apply:
   Synchronizer stages are stitched in order, so the first stage drives only
   the stage after it.
 
-A slice has about 7,000 flops (estimate, section 9.1), about 1,750 a chain,
+A slice has 6,567 flops (section 9.1), about 1,640 a chain,
 which take 70 us to load at 25 MHz.
 
 6.2 MBIST
@@ -711,41 +711,49 @@ the hierarchy.
 9 Floorplan
 ===========
 
-9.1 Area estimate
------------------
+9.1 Slice area
+--------------
 
-The slice's cell area is estimated from its flops until the first synthesis
-replaces the figure. The estimate held by the floorplan is 476,000 um2 of
-cells, made up as follows.
+The plan's estimate of 476,000 um2 of slice cells (17,000 cells, with 32
+tracker entries of 145 bits) was made before the tracker entry grew to 185
+bits for ``next``, the lock and the use order. The first synthesis of the
+full RTL replaced it. The table below gives the cell counts of the slice at
+three tracker depths, at the slow corner and a 7.407 ns clock. Counts leave
+out buffers and ties.
 
-==========================================  ======  ===========
-Part                                        Cells   Area (um2)
-==========================================  ======  ===========
-tracker flops, 32 entries of 145 bits       4,640   294,700
-port flops                                  1,080   68,600
-other cells, about 10 um2 each              11,280  112,700
-Total                                       17,000  476,000
-==========================================  ======  ===========
+=============  ======  =====  ===========================================
+Depth a port   Cells   Flops  Note
+=============  ======  =====  ===========================================
+16             35,853  9,051  above the locked ceiling of 34,000
+12             30,983  7,686
+8              26,343  6,378  nearest the planned 17,000, and chosen
+=============  ======  =====  ===========================================
 
-Flops are scan flops with reset (``sg13g2_sdfrbpq_1``, 63.5 um2). The entry
-of section 4.3 holds 185 bits, 40 more than this estimate counted, for
-``next``, the lock and the use order. The tracker then has 32 x 185 = 5,920
-flops, 1,280 more, which add about 81,000 um2 and bring the estimate to
-about 557,000 um2 and 18,280 cells. One entry fewer per port saves
-2 x 185 = 370 flops, about 23,500 um2.
+``TRACKER_DEPTH`` is therefore 8, inside the accepted range of 8 to 20.
+Each entry costs about 150 flops, 150 cells of range compare and 110 cells
+of select, so the tracker stays the largest unit at any depth. The flow's
+synthesis of the current RTL (run slice-13 in the run table) gives 26,446
+cells and 6,567 flops, 507,874 um2 before scan and 606,991 um2 with every
+flop swapped for its scan twin.
+
+The top has 24,980 cells and 10,321 flops of its own (652,802 um2), against
+14,000 planned. The per-slice write stage and read buffer that keep the AXI
+write channel at 128 bits a cycle (design review R4) take about 4,600 flops
+of that, and the per-tag flops 1,536. Both levels are inside their locked
+ceilings (34,000 and 28,000).
 
 9.2 Slice outline
 -----------------
 
 Utilization is measured as standard cells after scan insertion and before
 the clock tree, plus SRAMs, over the core area. It is fixed at 50% at RTL
-freeze. The four buffer macros take 4 x 96,267 um2, about 385,000 um2. With
-476,000 um2 of cells the core area is (476,000 + 385,000) / 0.5 = 1,722,000
-um2. A 2:1 outline of that area is sqrt(1,722,000 / 2) = 928 um wide and
-1,856 um tall, rounded to about 930 x 1,860 um. This is the outline used
-until the first synthesis, from which it is derived again.
-With the 557,000 um2 of section 9.1 the same derivation gives about
-970 x 1,940 um.
+freeze. The four buffer macros take 4 x 96,267 um2, about 385,067 um2. With
+606,991 um2 of cells after scan the core area is (606,991 + 385,067) / 0.5
+= 1,984,116 um2. A 2:1 core of that area is sqrt(1,984,116 / 2) = 996.5 um
+wide and 1,992.1 um tall. The core margins (4.8 um east and west, 7.56 um
+north and south) bring the die to 1,006.1 x 2,007.2 um. The floorplan
+script derives these figures from each synthesis, so they follow the RTL
+until it is frozen.
 
 9.3 Slice placement
 -------------------
@@ -754,10 +762,20 @@ Host-side pins are on the west long edge, clustered towards the north end,
 and drive-port pins on the east long edge, port 0 in the north half and port
 1 in the south half. Each port's two buffer macros stand as vertical strips
 (R90 and R270), 136.97 um wide and 702.83 um tall, with their pin edges
-facing a buffer band between them. The band holds the raw output flops and
-address registers of the macros, about 170 flops a port, and is about 40 um
-wide (estimate). Host-side logic (tracker, realigners, host
-interface) lies west of the strips and link-side logic east of them.
+facing a buffer band of 40.32 um between them. Each pair stands at its end
+of the slice, port 0 at the north end and port 1 at the south end, three
+rows from the core edge, so the outer end of each band is closed. Host-side
+logic (tracker, realigners, host interface) lies west of the strips and
+link-side logic east of them.
+
+Placement regions keep the wiring of each pair inside its own height. The
+band holds only the registers loaded from its pair's B-port outputs (the
+frame buffer's and the MBIST engine's) and the compare logic behind them.
+The host read select lies west of the north pair, and the drivers of each
+pair's B-port data, address and enables lie beside its west strip. Without
+them the placer put these cells in the gap between the pairs, and their
+wires left the bands by their inner ends, which overflowed global routing
+by 38 tracks (run slice-12). With them the overflow is zero (run slice-13).
 
 Routing uses Metal1 to Metal5, and the supply grid uses Metal5 and
 TopMetal1. TopMetal1 straps run north to south over each strip and reach
