@@ -162,9 +162,12 @@ header while up to two frames are held in its buffer.
 **Transfer requests.** A request asks for ``length`` bytes of the tag's
 data from ``offset``. The port sends them as frames of at most 1024 bytes
 that never cross the end of a scatter-gather element, in offset order, and
-then pulses ``dpN_xdone_valid`` with the tag. A port takes one request at
-a time: ``dpN_xfer_ready`` is low from the accepted request until one cycle
-after its completion pulse. A request stops early, with
+then pulses ``dpN_xdone_valid`` with the tag. A port holds up to two
+requests, so that the second one's walk and host reads run while the first
+one's last frame leaves. ``dpN_xfer_ready`` is high while the port can take
+a request. Requests of a port are served and completed in the order they
+were accepted, and the frames of one never interleave with another's. A
+request stops early, with
 ``dpN_xdone_error`` set, at a read error (the frame in progress leaves
 with ``dpN_tx_error``), at an offset error (no frame for the bytes that
 can't be placed), or when the tag is aborted. A request of length 0 ends
