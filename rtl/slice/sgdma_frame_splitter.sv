@@ -100,11 +100,11 @@ module sgdma_frame_splitter (
         REQ_WALK,
         REQ_ABANDON,
         REQ_ADVANCE,
-        REQ_DRAIN,
-        REQ_DONE
+        REQ_DRAIN
     } req_state_t;
 
     req_state_t  req_state;
+    logic        request_id;
     logic [7:0]  req_tag;
     logic [31:0] req_offset;
     logic [31:0] req_remaining;
@@ -117,9 +117,14 @@ module sgdma_frame_splitter (
     logic        held_slot;
     logic [10:0] advance_size;
 
+    // Owner of the frame in each slot
+    logic [1:0][7:0] frame_tag;
+    logic [1:0]      frame_request;
+
     logic        accept;
     logic        abort_hit;
     logic        read_failed;
+    logic        own_failed;
     logic        stop;
     logic        result_here;
     logic        result_ok;
@@ -133,7 +138,7 @@ module sgdma_frame_splitter (
 
     // A read error stops the request; a walk in flight is still completed,
     // so that its elements reach the tracker
-    assign stop = req_stop || read_failed;
+    assign stop = req_stop || own_failed;
 
     // More than one frame's worth is left
     assign req_big   = (|req_remaining[31:11]) || (req_remaining[10] && (|req_remaining[9:0]));
@@ -146,8 +151,11 @@ module sgdma_frame_splitter (
     assign lookup_offset = req_offset;
     assign lookup_limit  = req_limit;
 
+    // A read error of this request in the result's own cycle does not hold
+    // the result back. The new frame is dropped at commit instead, which
+    // keeps the read slot compare off the host read request path.
     assign result_here = result_valid && ((req_state == REQ_WAIT) || (req_state == REQ_WALK));
-    assign result_ok   = result_here && !result_error && !abort_hit && !stop;
+    assign result_ok   = result_here && !result_error && !abort_hit && !req_stop;
 
     // A frame never crosses the element end and is at most 1 KB
     assign frame_size = result_covered ? req_limit : result_remaining;
@@ -183,26 +191,30 @@ module sgdma_frame_splitter (
     // Request state
     // =========================================================================
 
-    logic frames_empty;
-    logic raise_error;
-    logic drain_done;
-    logic request_clock;
+    logic       frames_empty;
+    logic       raise_error;
+    logic       request_clock;
+    logic [1:0] record_valid;
 
     assign raise_error = (req_state == REQ_LOOKUP) && req_zero && !error_valid;
-    assign drain_done  = frames_empty && !issue_valid && !slot_held && !tx_valid;
 
+    // A new request is taken once the one before has all its frames mapped
+    // and no older one is held. Its walk and host reads then overlap the last
+    // frame of the one before.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            req_state   <= REQ_IDLE;
-            req_error   <= 1'b0;
-            req_stop    <= 1'b0;
-            xfer_ready  <= 1'b0;
-            xdone_valid <= 1'b0;
+            req_state  <= REQ_IDLE;
+            request_id <= 1'b1;
+            req_error  <= 1'b0;
+            req_stop   <= 1'b0;
+            xfer_ready <= 1'b0;
         end else begin
-            xdone_valid <= 1'b0;
             if (stop || abort_hit) begin
                 req_stop  <= 1'b1;
                 req_error <= 1'b1;
+            end
+            if (accept) begin
+                request_id <= !request_id;
             end
             case (req_state)
                 REQ_IDLE: begin
@@ -212,12 +224,14 @@ module sgdma_frame_splitter (
                         req_stop  <= 1'b0;
                     end
                 end
+                // A lookup granted as the request stops is still waited for,
+                // so that no walk of it is left in flight for the next request
                 REQ_LOOKUP: begin
-                    if (abort_hit || stop || raise_error) begin
+                    if (lookup_valid && lookup_grant) begin
+                        req_state <= REQ_WAIT;
+                    end else if (abort_hit || stop || raise_error) begin
                         req_state <= REQ_DRAIN;
                         req_error <= 1'b1;
-                    end else if (lookup_valid && lookup_grant) begin
-                        req_state <= REQ_WAIT;
                     end
                 end
                 REQ_WAIT, REQ_WALK: begin
@@ -245,19 +259,14 @@ module sgdma_frame_splitter (
                     req_state <= (abort_hit || stop) ? REQ_DRAIN : REQ_LOOKUP;
                 end
                 REQ_DRAIN: begin
-                    if (drain_done) begin
-                        req_state   <= REQ_DONE;
-                        xdone_valid <= 1'b1;
-                    end
-                end
-                REQ_DONE: begin
                     req_state <= REQ_IDLE;
                 end
                 default: begin
                     req_state <= REQ_IDLE;
                 end
             endcase
-            xfer_ready <= !hold && ((req_state == REQ_DONE) || ((req_state == REQ_IDLE) && !accept));
+            xfer_ready <= !hold && ((req_state == REQ_DRAIN) || ((req_state == REQ_IDLE) && !accept)) &&
+                          !record_valid[!request_id];
         end
     end
 
@@ -280,13 +289,6 @@ module sgdma_frame_splitter (
     always_ff @(posedge clk) begin
         if (result_ok) begin
             advance_size <= frame_size;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (req_state == REQ_DRAIN && drain_done) begin
-            xdone_tag   <= req_tag;
-            xdone_error <= req_error || abort_hit || stop;
         end
     end
 
@@ -345,7 +347,7 @@ module sgdma_frame_splitter (
     assign burst_valid = cur_valid && !cur_discard && !hold;
     assign burst_addr  = cur_host;
     assign burst_bytes = size;
-    assign burst_tag   = req_tag;
+    assign burst_tag   = issue_valid ? frame_tag[issue_slot] : req_tag;
     assign issue_done  = burst_grant && (left_after == 11'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -386,6 +388,8 @@ module sgdma_frame_splitter (
     logic [1:0][7:0]  frame_received;
     logic [1:0][7:0]  frame_written;
     logic [1:0]       frame_error;
+    logic [1:0]       slot_used;
+    logic             same_request;
 
     logic        receive_slot;
     logic [1:0]  receive_done;
@@ -407,6 +411,11 @@ module sgdma_frame_splitter (
 
     // A read error ends the request: frames behind the failed one are dropped
     assign read_failed = read_valid && read_error && !frames_empty;
+    assign own_failed  = read_failed && (req_state != REQ_IDLE) && (frame_request[receive_slot] == request_id);
+
+    assign slot_used[0] = (frame_count == 2'd2) || ((frame_count == 2'd1) && !frame_first);
+    assign slot_used[1] = (frame_count == 2'd2) || ((frame_count == 2'd1) && frame_first);
+    assign same_request = (frame_request[0] == frame_request[1]);
 
     assign tx_slot   = frame_first;
     assign tx_active = !frames_empty && !frame_discard[tx_slot];
@@ -516,6 +525,7 @@ module sgdma_frame_splitter (
     logic       rewind;
     logic       take_last;
     logic       out_clock;
+    logic       tx_request;
 
     // Reads run ahead of the stream. A beat that finds the output register
     // full is dropped and read again, since the slot still holds it.
@@ -574,12 +584,13 @@ module sgdma_frame_splitter (
     );
 
     always_ff @(posedge out_clock) begin
-        tx_data   <= buffer_read_data;
-        tx_last   <= take_last;
-        tx_error  <= take_last && frame_error[tx_slot];
-        tx_tag    <= req_tag;
-        tx_offset <= frame_offset[tx_slot];
-        tx_length <= frame_length[tx_slot];
+        tx_data    <= buffer_read_data;
+        tx_last    <= take_last;
+        tx_error   <= take_last && frame_error[tx_slot];
+        tx_tag     <= frame_tag[tx_slot];
+        tx_request <= frame_request[tx_slot];
+        tx_offset  <= frame_offset[tx_slot];
+        tx_length  <= frame_length[tx_slot];
     end
 
     // =========================================================================
@@ -617,23 +628,24 @@ module sgdma_frame_splitter (
     for (genvar s = 0; s < 2; s++) begin : g_frame
 
         logic commit_here;
-        logic in_use;
         logic failed_here;
         logic behind_failed;
+        logic abort_here;
         logic abort_drop;
         logic abort_mark;
         logic frame_clock;
 
         assign commit_here = result_ok && (held_slot == s);
-        assign in_use      = (frame_count == 2'd2) || ((frame_count == 2'd1) && (frame_first == s));
 
-        // Frames behind a failed read, and frames not yet started when the
-        // tag is aborted, are dropped; a frame already leaving ends with error
+        // Frames of the same request behind a failed read, and frames of the
+        // tag not yet started when it is aborted, are dropped; a frame already
+        // leaving ends with error
         assign failed_here   = read_failed && (receive_slot == s);
         assign behind_failed = read_failed && (frame_count == 2'd2) && (receive_slot == frame_first) &&
-                               (frame_first != s);
-        assign abort_mark    = abort_hit && in_use && (tx_slot == s) && (tx_commit != 8'd0);
-        assign abort_drop    = abort_hit && in_use && !abort_mark;
+                               (frame_first != s) && same_request;
+        assign abort_here    = command_active && command_abort && slot_used[s] && (frame_tag[s] == command_tag);
+        assign abort_mark    = abort_here && (tx_slot == s) && (tx_commit != 8'd0);
+        assign abort_drop    = abort_here && !abort_mark;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -647,7 +659,7 @@ module sgdma_frame_splitter (
                 frame_received[s]  <= 8'd0;
                 frame_written[s]   <= 8'd0;
                 frame_error[s]     <= 1'b0;
-                frame_discard[s]   <= 1'b0;
+                frame_discard[s]   <= own_failed;
             end else if (retire && tx_slot == s) begin
                 frame_error[s]   <= 1'b0;
                 frame_discard[s] <= 1'b0;
@@ -677,6 +689,8 @@ module sgdma_frame_splitter (
             .gated_clk (frame_clock)
         );
 
+        logic [7:0]  tag_q;
+        logic        request_q;
         logic [31:0] offset_q;
         logic [10:0] length_q;
         logic [2:0]  align_q;
@@ -684,6 +698,8 @@ module sgdma_frame_splitter (
         logic [7:0]  beats_q;
 
         always_ff @(posedge frame_clock) begin
+            tag_q        <= req_tag;
+            request_q    <= request_id;
             offset_q     <= req_offset;
             length_q     <= frame_size;
             align_q      <= result_host[2:0];
@@ -691,6 +707,8 @@ module sgdma_frame_splitter (
             beats_q      <= 8'(({1'b0, frame_size} + 12'd7) >> 3);
         end
 
+        assign frame_tag[s]        = tag_q;
+        assign frame_request[s]    = request_q;
         assign frame_offset[s]     = offset_q;
         assign frame_length[s]     = length_q;
         assign frame_align[s]      = align_q;
@@ -700,15 +718,91 @@ module sgdma_frame_splitter (
     end
 
     // =========================================================================
+    // Completion
+    // =========================================================================
+
+    logic            record_head;
+    logic [1:0][7:0] record_tag;
+    logic [1:0]      record_error;
+    logic [1:0]      record_frames;
+    logic [1:0]      record_abort;
+    logic [1:0]      record_failed;
+    logic            record_close;
+    logic            head_leaving;
+    logic            complete;
+
+    // A request whose frames are all mapped, or which stopped, waits here
+    // for its frames to leave. Two requests held never share an id.
+    assign record_close = (req_state == REQ_DRAIN);
+
+    for (genvar r = 0; r < 2; r++) begin : g_record
+
+        logic record_here;
+
+        assign record_here      = record_close && (request_id == 1'(r));
+        assign record_frames[r] = (slot_used[0] && (frame_request[0] == 1'(r))) ||
+                                  (slot_used[1] && (frame_request[1] == 1'(r)));
+        assign record_abort[r]  = command_active && command_abort && (record_tag[r] == command_tag);
+        assign record_failed[r] = read_failed && (frame_request[receive_slot] == 1'(r));
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                record_valid[r] <= 1'b0;
+            end else if (record_here) begin
+                record_valid[r] <= 1'b1;
+            end else if (complete && (record_head == 1'(r))) begin
+                record_valid[r] <= 1'b0;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (record_here) begin
+                record_tag[r]   <= req_tag;
+                record_error[r] <= req_error || abort_hit || stop;
+            end else if (record_abort[r] || record_failed[r]) begin
+                record_error[r] <= 1'b1;
+            end
+        end
+
+    end
+
+    // The oldest request completes once its last beat has left the output
+    // register. Completions are a cycle apart, so each pulse stands alone.
+    assign head_leaving = tx_valid && (tx_request == record_head);
+    assign complete     = record_valid[record_head] && !record_frames[record_head] && !head_leaving &&
+                          !xdone_valid;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            xdone_valid <= 1'b0;
+            record_head <= 1'b0;
+        end else begin
+            xdone_valid <= complete;
+            if (complete) begin
+                record_head <= !record_head;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (complete) begin
+            xdone_tag   <= record_tag[record_head];
+            xdone_error <= record_error[record_head] || record_abort[record_head];
+        end
+    end
+
+    // =========================================================================
     // Status
     // =========================================================================
 
     // Waiting on a walk, or for a slot that only unmapped inbound frames hold
     assign stuck = (req_state == REQ_IDLE) || (req_state == REQ_WALK) || (req_state == REQ_DRAIN) ||
-                   (req_state == REQ_DONE) ||
                    ((req_state == REQ_LOOKUP) && !slot_held && (&slot_waiting));
 
-    assign command_busy = (req_state != REQ_IDLE) && (req_tag == command_tag);
+    // An end waits for every request of the tag that the port holds
+    assign command_busy = ((req_state != REQ_IDLE) && (req_tag == command_tag)) ||
+                          (record_valid[0] && (record_tag[0] == command_tag)) ||
+                          (record_valid[1] && (record_tag[1] == command_tag));
 
     assign host_idle = (frame_requested[0] == frame_received[0]) &&
                        (frame_requested[1] == frame_received[1]) &&
