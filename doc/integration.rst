@@ -105,7 +105,8 @@ input and output. A link layer must meet the following:
 * Never send two frames for the same bytes of a tag.
 * Keep out-of-order frames within the reorder limit of Planet-SGDMA
   specification, section 4.5.
-* Send one transfer request at a time and wait for ``dpN_xfer_ready``.
+* Send a transfer request only while ``dpN_xfer_ready`` is high. A port holds
+  up to two and completes them in order.
 * Treat a frame that ends with ``dpN_tx_error`` as bad.
 * Accept any ready output low at any time, including during ``rst_n`` and
   an MBIST hold.

@@ -164,8 +164,9 @@ data from ``offset``. The port sends them as frames of at most 1024 bytes
 that never cross the end of a scatter-gather element, in offset order, and
 then pulses ``dpN_xdone_valid`` with the tag. A port holds up to two
 requests, so that the second one's walk and host reads run while the first
-one's last frame leaves. ``dpN_xfer_ready`` is high while the port can take
-a request. Requests of a port are served and completed in the order they
+one's last frame leaves. The second request is taken once every frame of
+the first has been mapped to host addresses, and ``dpN_xfer_ready`` is high
+while the port can take a request. Requests of a port are served and completed in the order they
 were accepted, and the frames of one never interleave with another's. A
 request stops early, with
 ``dpN_xdone_error`` set, at a read error (the frame in progress leaves
