@@ -25,3 +25,14 @@ slice-t10,sgdma_slice,6_groute,0.139,0.000,,28,,,trial: flow of slice-12 on the 
 slice-13,sgdma_slice,6_groute,0.248,0.000,-0.245,0,,652857,band and B-side placement regions; pairs at the slice ends; see slice_band_ends.rst
 top-04,sgdma_top,6_groute,-2.403,-722.809,-0.214,160323,,901314,first global route of the top on slice views of slice-13; report lists 20000 edges; see top_global_route.rst
 top-t1,sgdma_top,6_groute,-2.393,-375.343,-0.222,160182,,,trial: TopMetal1 open over the slices in their abstract
+top-05,sgdma_top,6_groute,-1.619,-391.184,-0.166,166205,,896167,committed floorplan on the present slice views (outline 1010.9 x 2018.5); report lists 20000 edges; router 131024 tracks over 115%
+top-t2,sgdma_top,6_groute,-0.068,-0.068,-0.169,28791,,889508,trial on slice views of slice-13: spine 600 um with the SRAMs on the west edge beside the AXI pins
+top-t3,sgdma_top,6_groute,-0.736,-2.307,0.044,90214,,986386,trial: top-t2 with routability-driven placement at 0.70; logic spread along the spine; report lists 20000 edges
+top-t4,sgdma_top,6_groute,-0.039,-0.039,-0.155,19476,,886423,trial on slice views of slice-13: spine 720 um
+top-t5,sgdma_top,6_groute,0.447,0.000,-0.171,14374,,889831,trial on slice views of slice-13: spine 720 um and placement density 0.50
+top-t6,sgdma_top,6_groute,0.379,0.000,-0.128,20196,,885562,trial: top-t5 on the present slice views with 48 um keep-out strips in front of the slice host pins
+top-t7,sgdma_top,6_groute,0.471,0.000,-0.137,18858,,883460,trial: top-t5 on the present slice views; seeds 2 and 3 give 14073 and 11889; 256x32 SRAM north of the pins 10144
+top-t8,sgdma_top,6_groute,0.411,0.000,-0.148,13018,,896096,trial: top-t7 at placement density 0.40; seeds 2 and 3 give 12724 and 15531
+top-06,sgdma_top,6_groute,0.596,0.000,-0.148,8980,,887830,spine 840 um; die 1891.2 x 8145.9; seeds 2 and 3 give 5056 and 10294; see top_floorplan.rst
+top-t9,sgdma_top,6_groute,0.368,0.000,-0.129,9274,,,trial: top-06 with the 256x32 SRAM and one 256x64 north of the pins; seeds 2 and 3 give 6216 and 4487 at +0.101 and +0.580 ns
+top-t10,sgdma_top,6_groute,0.875,0.000,-0.155,4017,,,trial: top-06 with a spine of 960 um; seeds 2 and 3 give 3278 and 8022

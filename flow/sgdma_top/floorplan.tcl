@@ -74,23 +74,57 @@ foreach inst $slices {
 # Context SRAMs
 # ------------------------------------------------------------------------------
 
-# Stacked at the middle of the spine, turned so that their pins face east
+# Ports of the level whose names match one of the patterns
+proc ports_matching {patterns} {
+    set names {}
+    foreach bterm [[block] getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+                break
+            }
+        }
+    }
+    return $names
+}
+
+# AXI and register pins take the middle of the west edge
+set middle    [expr {$die_height / 2}]
+set host_pins [ports_matching $host_patterns]
+set host_span [expr {1.25 * [llength $host_pins] * $pin_pitch}]
+set host_low  [expr {$middle - $host_span / 2}]
+set host_high [expr {$middle + $host_span / 2}]
+
+# The SRAMs stand turned (pins east) on the west edge, north and south of
+# the AXI pins, largest first, each on the side with the shorter stack and
+# on the south side when level. In the middle of the spine they would wall
+# off its vertical layers for 2 mm at the centre, where the logic is densest.
 set srams {}
 foreach master $sram_masters {
     lappend srams {*}[instances_of $master]
 }
-set stack 0
+set srams [lsort -decreasing -command {apply {{a b} {
+    expr {[[$a getMaster] getWidth] - [[$b getMaster] getWidth]}
+}}} $srams]
+set south $host_low
+set north $host_high
+set sram_x [expr {$margin_left}]
 foreach sram $srams {
-    set stack [expr {$stack + [microns [[$sram getMaster] getWidth]] + $sram_gap}]
-}
-set middle [expr {$die_height / 2}]
-set y [expr {$middle - ($stack - $sram_gap) / 2}]
-set sram_x [expr {round(($margin_left + $sram_west_band) / $site_width) * $site_width}]
-foreach sram $srams {
+    set length [microns [[$sram getMaster] getWidth]]
+    if {$host_low - $south <= $north - $host_high + $sram_gap} {
+        set south [expr {$south - $sram_gap - $length}]
+        set y $south
+    } else {
+        set y [expr {$north + $sram_gap}]
+        set north [expr {$y + $length}]
+    }
     set y_row [expr {$margin_bottom + round(($y - $margin_bottom) / $row_height) * $row_height}]
     place_macro -macro_name [$sram getName] -location [list $sram_x $y_row] -orientation R90 -exact
     $sram setPlacementStatus FIRM
-    set y [expr {$y + [microns [[$sram getMaster] getWidth]] + $sram_gap}]
+    puts "SRAM [$sram getName] at $sram_x $y_row, R90"
 }
 check_macros $macro_orients
 
@@ -111,27 +145,8 @@ close $file
 # Pins
 # ------------------------------------------------------------------------------
 
-proc ports_matching {patterns} {
-    set names {}
-    foreach bterm [[block] getBTerms] {
-        if {[$bterm getSigType] ne "SIGNAL"} {
-            continue
-        }
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
-            }
-        }
-    }
-    return $names
-}
-
 # AXI, register port, clocks and resets at the middle of the west edge
-set host_pins [ports_matching $host_patterns]
-set host_span [expr {1.25 * [llength $host_pins] * $pin_pitch}]
-set_io_pin_constraint -pin_names $host_pins \
-    -region left:[expr {$middle - $host_span / 2}]-[expr {$middle + $host_span / 2}]
+set_io_pin_constraint -pin_names $host_pins -region left:$host_low-$host_high
 
 # Drive ports on the east edge in front of their slice's port. Upright, a
 # slice has port 0 in its north half; mirrored, in its south half.

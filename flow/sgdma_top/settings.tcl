@@ -8,9 +8,10 @@
 # ------------------------------------------------------------------------------
 
 # Spine on the west side, the four slices stacked east of it, and a strip on
-# the east edge for the drive ports' buffers
+# the east edge for the drive ports' buffers. The spine is as wide as the
+# top's own cells need at half density beside the 2.5 mm of SRAM stacks.
 set core_margin     {7.56 7.56 4.80 4.80}
-set spine_width     350.40
+set spine_width     840.00
 set channel_height  18.90
 set port_strip      30.24
 
@@ -18,9 +19,7 @@ set slice_master    sgdma_slice
 set sram_masters    {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set macro_orients   {R0 MX R90}
 
-# Context SRAMs stand turned (pins east) in the middle of the spine, with
-# the AXI side of the host arbiter west of them
-set sram_west_band  100.80
+# Context SRAMs stand turned (pins east) on the west edge beside the AXI pins
 set sram_gap        15.12
 set halo_x          4.80
 set halo_y          7.56
@@ -56,7 +55,8 @@ set tap_length      20.00
 # Placement and repair
 # ------------------------------------------------------------------------------
 
-set place_density   0.60
+# At 0.6 the spine's vertical layers overflowed around the slices' pins
+set place_density   0.50
 set scan_chains     4
 set scan_band       15.12
 set first_stages    {*stage\[0\]*}
