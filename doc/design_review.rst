@@ -15,7 +15,8 @@ its limits, on errors and mode changes, and against its area, timing,
 clock and power budgets. Only faults shown by a concrete case are kept.
 Findings R1 to R12, m1 and m2 were fixed before design work began. S1 to
 S5 are further cases, whose fixes changed the walk and tracker rules and
-added the capture timing run. Every fix is now part of the Planet-SGDMA
+added the capture timing run. S6 to S10 were found by the first placements
+and simulations of the full design. Every fix is now part of the Planet-SGDMA
 specification.
 
 The table below gives each failing case, its severity, the fix, and the run
@@ -108,6 +109,27 @@ S5    Scan capture between the ``tck``,         serious   A capture timing run o
       register and core trees was never timed,            (``test_mode`` 1, ``scan_en`` 0, every    run yet
       so hold on the crossing paths went                  tree on ``tck``, both corners), with
       unchecked.                                          hold fixed on the crossing paths.
+S6    The top's 25,000 cells did not fit the    serious   Spine derived from the top's area:        global route of the top, run
+      350 um spine planned for the slice buses            840 um, with the context SRAMs against    top-06 (no edge short of real
+      alone, and the SRAM stack closed its                the west edge beside the AXI pins.        tracks; 8,980 tracks over the
+      centre to Metal2-Metal4, so global route                                                      adjusted capacity stay open)
+      was seven times over capacity there.
+S7    With one transfer request at a time a     serious   A port holds two requests, so the next    test=throughput
+      port's next request could only start its            request's walk and host reads overlap     (``outbound_rate_pct`` 98.5)
+      walk after the previous frame had left:             the previous frame.
+      84.8% outbound rate against 91%.
+S8    Under the MBIST hold the top stopped      serious   The top accepts slice host requests and   test=mbist
+      taking slice host requests that the                 the slices take element responses and
+      slices had to finish before going idle,             commands under the hold, and idle is
+      so MBIST started in traffic never began.            reported one cycle after the hold.
+S9    A slice's second walk parked in the       serious   One walk in flight per slice.             test=tracker, test=workload
+      top's input register held back the
+      RETIRE that the first walk's tracker
+      fill waited for, and the slice hung.
+S10   An end or abort written while sixteen     serious   Such a command is refused at once and     test=registers
+      were outstanding waited for a done log              logged with ``TAG_STATE``.
+      read that the busy register port could
+      never make.
 ====  ========================================  ========  ========================================  ==============================
 
 The capture timing run of S5 has not been set up or run yet.

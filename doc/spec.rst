@@ -817,21 +817,31 @@ left.
 
 The top is a tall column with the memory fabric to the west and the link
 layers to the east. A spine runs along the west side, and the four slices
-are stacked east of it. The die is derived as follows:
+are stacked east of it. The plan's spine of 350 um was sized for one slice
+bus beside the context SRAMs. The top's own logic, about 888,000 um2 after
+repair (section 9.1), did not fit it: placed in a 350 um spine with the SRAM
+stack at its centre, global routing was up to seven times over capacity
+there (run top-04). The spine is therefore derived from the top's area.
 
-* Width. 10 um margin, 350 um spine, 30 um channel, 930 um slice and 10 um
-  margin make 1,330 um.
-* Height. 10 um margin, four slices of 1,860 um with three 30 um channels,
-  and 10 um margin make 7,550 um.
+* SRAMs. The three context SRAMs stand R90 with their pins east, against
+  the west edge: the two 256x64 macros just south and north of the AXI and
+  register pins at mid-height, and the 256x32 macro below the southern one.
+  They take a column 123.6 um wide.
+* Spine width. 888,000 um2 at a placement density of 0.5 needs 1,776,000
+  um2. Beside the 2,546 um of SRAM stacks that is 697 um, and with the SRAM
+  column 821 um, rounded up to 840 um. One slice bus of 493 signals then
+  takes under a quarter of the spine's vertical tracks.
+* Die. 10 um margin, 840 um spine, a channel, a 1,010.9 um slice and 10 um
+  margin make 1,891.2 um of width. Four slices of 2,018.5 um with three
+  channels of at most 30 um, and the margins, make 8,145.9 um of height.
 
-Both rest on the slice outline and are estimates. The spine is set by its
-centre, where the three context SRAMs stand in one column, 118.78 um wide,
-with their pins facing east. Beside them runs one slice bus of 478 channel
-signals and 15 clock, reset and test signals. On Metal2 and Metal4 at half
-their tracks (pitch 0.48 um) those 493 signals need about 240 um, so the
-spine is about 350 um wide. The host arbiter, context manager and register
-port sit at the spine centre, with the AXI and register pins on the west edge
-beside them.
+Global routing of this floorplan (run top-06) finds no edge short of real
+tracks, with 8,980 tracks over the adjusted capacity in front of the host
+pins of slices 1 and 2. Setup at the slow corner is met with 0.596 ns at
+global routing. The write stages settle beside the AXI W pins, and the read
+buffers toward their slices. The write stage of slice 0 is then about 3.5 mm
+from its ``hw_dat`` pins, beyond the 2.25 mm that section 8.2 assumes, so
+flat timing across the hierarchy must confirm those paths.
 
 Slices 0 and 1 are placed R0 in the south half and slices 2 and 3 mirrored
 (MX) in the north half, slice 0 southmost. Every slice's host pins and clock
@@ -851,7 +861,8 @@ TopMetal2.
 
 VDD and VSS each enter at six TopMetal2 taps from the core ring, three on
 each long edge of the top, at one sixth, one half and five sixths of the die
-height (about 1,258, 3,775 and 6,292 um from the south edge, estimate). The
+height (for VDD at 1,337.56, 4,097.56 and 6,797.56 um from the south edge,
+and 30 um beside them for VSS, run top-06). The
 top's grid uses TopMetal2 and joins the slices' TopMetal1 pins by a macro
 grid. The peak workload is four ports reading and four writing 1 KB frames
 with tags interleaved. It is the testbench's workload run
