@@ -193,6 +193,11 @@ $(eval $(call picture,sgdma_top,$(TOP)/5_place.def,$(TOP)/pictures/placed.png,la
 $(eval $(call picture,sgdma_top,$(TOP)/6_groute.def,$(TOP)/pictures/congestion.png,congestion))
 pictures: $(SLICE)/pictures/placed.png $(SLICE)/pictures/congestion.png $(TOP)/pictures/placed.png $(TOP)/pictures/congestion.png
 
+# The README's picture: the placed slice at 2 um a pixel, committed in runs/
+runs/sgdma_slice_placed.png: $(SLICE)/5_place.def $(FLOW)/picture.tcl
+	DEF=$< PICTURE=$@ KIND=layout PICTURE_RESOLUTION=2 TECH_LEF=$(TECH_LEF) CELL_LEFS="$(sgdma_slice.lefs)" \
+	  $(PICTURE) -log $(BUILD)/sgdma_slice/logs/picture_readme.log $(FLOW)/picture.tcl > /dev/null
+
 # ------------------------------------------------------------------------------
 # Goals
 # ------------------------------------------------------------------------------

@@ -51,4 +51,9 @@ if {$::env(KIND) eq "congestion"} {
     lappend options -display_option [list "Instances/StdCells/*" false]
 }
 
-save_image -resolution [expr {max($long / 4000.0, $short / 1600.0)}] {*}$options $::env(PICTURE)
+# Microns a pixel: fine for review, or as given for a small picture
+set resolution [expr {max($long / 4000.0, $short / 1600.0)}]
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(PICTURE)

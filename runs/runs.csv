@@ -36,3 +36,4 @@ top-t8,sgdma_top,6_groute,0.411,0.000,-0.148,13018,,896096,trial: top-t7 at plac
 top-06,sgdma_top,6_groute,0.596,0.000,-0.148,8980,,887830,spine 840 um; die 1891.2 x 8145.9; seeds 2 and 3 give 5056 and 10294; see top_floorplan.rst
 top-t9,sgdma_top,6_groute,0.368,0.000,-0.129,9274,,,trial: top-06 with the 256x32 SRAM and one 256x64 north of the pins; seeds 2 and 3 give 6216 and 4487 at +0.101 and +0.580 ns
 top-t10,sgdma_top,6_groute,0.875,0.000,-0.155,4017,,,trial: top-06 with a spine of 960 um; seeds 2 and 3 give 3278 and 8022
+slice-14,sgdma_slice,6_groute,0.385,0.000,-0.246,0,,663595,two transfer requests per port (26895 cells after synthesis); outline 1010.9 x 2018.5; placement WNS +0.201
