@@ -269,7 +269,7 @@ The error log records the causes below.
 Code  Cause            Condition
 ====  ===============  =======================================================
 1     BAD_ELEMENT      element address bits above 39, LEN 0, address plus LEN
-                       above 2^40, or end offset above 2^32
+                       above 2^40, or end offset of 2^32 or more
 2     CHAIN_LIMIT      more than four chain elements in a row
 3     FETCH_RESP       SLVERR or DECERR on an element read
 4     WRITE_RESP       SLVERR or DECERR on a data write
@@ -337,7 +337,7 @@ the address of the element that follows it.
 A tag's data occupies offsets 0 upward, through the data elements in list
 order. An element is bad (``BAD_ELEMENT``) if ADDR has bits above 39 set,
 if LEN is 0, if ADDR plus LEN is more than 2^40, or if its end offset
-would pass 2^32. More than four chain
+would reach 2^32. More than four chain
 elements in a row end the walk with ``CHAIN_LIMIT``. An error response to
 an element read ends the walk with ``FETCH_RESP``.
 
@@ -356,7 +356,7 @@ Valid, ending, aborting, busy and a two-bit generation are flops, reset by
 5.1 Walks
 ---------
 
-Each slice port keeps ``TRACKER_DEPTH`` (16) entries. An entry holds one
+Each slice port keeps ``TRACKER_DEPTH`` (8) entries. An entry holds one
 element of one tag: generation, start and end offset, host address, the
 offset up to which every byte has been moved (``next``), the count of
 bytes not yet moved, and whether it is the tag's current element. A frame

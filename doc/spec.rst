@@ -454,7 +454,7 @@ port, let its span be the number of its elements from the one that holds its
 lowest byte not yet moved to the one that holds the highest byte of any
 frame accepted so far. Elements below the span are finished and their
 entries free, and no element above it has been walked. A span of
-``TRACKER_DEPTH`` (16) elements or fewer therefore fits in the port's
+``TRACKER_DEPTH`` (8) elements or fewer therefore fits in the port's
 entries, no entry with bytes left is replaced, and every frame is placed
 without error. The two slots don't change this, because each frame held in
 them lies inside the span. With 4 KB elements, for example, the frames of a
