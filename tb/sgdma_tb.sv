@@ -1,0 +1,2543 @@
+// =============================================================================
+// sgdma_tb.sv
+// Self-checking top-level testbench of sgdma_top
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module sgdma_tb;
+
+    import sgdma_tb_pkg::*;
+
+    // =========================================================================
+    // Clocks, resets and test pins
+    // =========================================================================
+
+    real          period_ns = 7.407;
+    logic         clk;
+    logic         reg_clk;
+    logic         tck;
+    logic         rst_n;
+    logic         reg_rst_n;
+    logic         trst_n;
+    logic         tms;
+    logic         tdi;
+    wire          tdo;
+    logic         test_mode;
+    logic         scan_en;
+    logic [19:0]  scan_in;
+    wire  [19:0]  scan_out;
+
+    // =========================================================================
+    // Host port
+    // =========================================================================
+
+    wire  [2:0]   m_axi_awid;
+    wire  [39:0]  m_axi_awaddr;
+    wire  [7:0]   m_axi_awlen;
+    wire  [2:0]   m_axi_awsize;
+    wire  [1:0]   m_axi_awburst;
+    wire          m_axi_awvalid;
+    wire          m_axi_awready;
+    wire  [127:0] m_axi_wdata;
+    wire  [15:0]  m_axi_wstrb;
+    wire          m_axi_wlast;
+    wire          m_axi_wvalid;
+    wire          m_axi_wready;
+    wire  [2:0]   m_axi_bid;
+    wire  [1:0]   m_axi_bresp;
+    wire          m_axi_bvalid;
+    wire          m_axi_bready;
+    wire  [2:0]   m_axi_arid;
+    wire  [39:0]  m_axi_araddr;
+    wire  [7:0]   m_axi_arlen;
+    wire  [2:0]   m_axi_arsize;
+    wire  [1:0]   m_axi_arburst;
+    wire          m_axi_arvalid;
+    wire          m_axi_arready;
+    wire  [2:0]   m_axi_rid;
+    wire  [127:0] m_axi_rdata;
+    wire  [1:0]   m_axi_rresp;
+    wire          m_axi_rlast;
+    wire          m_axi_rvalid;
+    wire          m_axi_rready;
+
+    // =========================================================================
+    // Drive ports
+    // =========================================================================
+
+    wire          rx_valid    [PORTS];
+    wire          rx_ready    [PORTS];
+    wire  [63:0]  rx_data     [PORTS];
+    wire          rx_last     [PORTS];
+    wire  [7:0]   rx_tag      [PORTS];
+    wire  [31:0]  rx_offset   [PORTS];
+    wire  [10:0]  rx_length   [PORTS];
+    wire          tx_valid    [PORTS];
+    wire          tx_ready    [PORTS];
+    wire  [63:0]  tx_data     [PORTS];
+    wire          tx_last     [PORTS];
+    wire  [7:0]   tx_tag      [PORTS];
+    wire  [31:0]  tx_offset   [PORTS];
+    wire  [10:0]  tx_length   [PORTS];
+    wire          tx_error    [PORTS];
+    wire          xfer_valid  [PORTS];
+    wire          xfer_ready  [PORTS];
+    wire  [7:0]   xfer_tag    [PORTS];
+    wire  [31:0]  xfer_offset [PORTS];
+    wire  [31:0]  xfer_length [PORTS];
+    wire          xdone_valid [PORTS];
+    wire  [7:0]   xdone_tag   [PORTS];
+    wire          xdone_error [PORTS];
+
+    // =========================================================================
+    // Register port
+    // =========================================================================
+
+    wire          rp_req;
+    wire          rp_ack;
+    wire          rp_write;
+    wire  [11:0]  rp_addr;
+    wire  [31:0]  rp_wdata;
+    wire  [31:0]  rp_rdata;
+    wire          rp_irq;
+
+    // =========================================================================
+    // Design
+    // =========================================================================
+
+    sgdma_top dut (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .reg_clk         (reg_clk),
+        .reg_rst_n       (reg_rst_n),
+        .tck             (tck),
+        .tms             (tms),
+        .tdi             (tdi),
+        .tdo             (tdo),
+        .trst_n          (trst_n),
+        .test_mode       (test_mode),
+        .scan_en         (scan_en),
+        .scan_in         (scan_in),
+        .scan_out        (scan_out),
+        .m_axi_awid       (m_axi_awid),
+        .m_axi_awaddr     (m_axi_awaddr),
+        .m_axi_awlen      (m_axi_awlen),
+        .m_axi_awsize     (m_axi_awsize),
+        .m_axi_awburst    (m_axi_awburst),
+        .m_axi_awvalid    (m_axi_awvalid),
+        .m_axi_awready    (m_axi_awready),
+        .m_axi_wdata      (m_axi_wdata),
+        .m_axi_wstrb      (m_axi_wstrb),
+        .m_axi_wlast      (m_axi_wlast),
+        .m_axi_wvalid     (m_axi_wvalid),
+        .m_axi_wready     (m_axi_wready),
+        .m_axi_bid        (m_axi_bid),
+        .m_axi_bresp      (m_axi_bresp),
+        .m_axi_bvalid     (m_axi_bvalid),
+        .m_axi_bready     (m_axi_bready),
+        .m_axi_arid       (m_axi_arid),
+        .m_axi_araddr     (m_axi_araddr),
+        .m_axi_arlen      (m_axi_arlen),
+        .m_axi_arsize     (m_axi_arsize),
+        .m_axi_arburst    (m_axi_arburst),
+        .m_axi_arvalid    (m_axi_arvalid),
+        .m_axi_arready    (m_axi_arready),
+        .m_axi_rid        (m_axi_rid),
+        .m_axi_rdata      (m_axi_rdata),
+        .m_axi_rresp      (m_axi_rresp),
+        .m_axi_rlast      (m_axi_rlast),
+        .m_axi_rvalid     (m_axi_rvalid),
+        .m_axi_rready     (m_axi_rready),
+        .dp0_rx_valid     (rx_valid[0]),
+        .dp0_rx_ready     (rx_ready[0]),
+        .dp0_rx_data      (rx_data[0]),
+        .dp0_rx_last      (rx_last[0]),
+        .dp0_rx_tag       (rx_tag[0]),
+        .dp0_rx_offset    (rx_offset[0]),
+        .dp0_rx_length    (rx_length[0]),
+        .dp0_tx_valid     (tx_valid[0]),
+        .dp0_tx_ready     (tx_ready[0]),
+        .dp0_tx_data      (tx_data[0]),
+        .dp0_tx_last      (tx_last[0]),
+        .dp0_tx_tag       (tx_tag[0]),
+        .dp0_tx_offset    (tx_offset[0]),
+        .dp0_tx_length    (tx_length[0]),
+        .dp0_tx_error     (tx_error[0]),
+        .dp0_xfer_valid   (xfer_valid[0]),
+        .dp0_xfer_ready   (xfer_ready[0]),
+        .dp0_xfer_tag     (xfer_tag[0]),
+        .dp0_xfer_offset  (xfer_offset[0]),
+        .dp0_xfer_length  (xfer_length[0]),
+        .dp0_xdone_valid  (xdone_valid[0]),
+        .dp0_xdone_tag    (xdone_tag[0]),
+        .dp0_xdone_error  (xdone_error[0]),
+        .dp1_rx_valid     (rx_valid[1]),
+        .dp1_rx_ready     (rx_ready[1]),
+        .dp1_rx_data      (rx_data[1]),
+        .dp1_rx_last      (rx_last[1]),
+        .dp1_rx_tag       (rx_tag[1]),
+        .dp1_rx_offset    (rx_offset[1]),
+        .dp1_rx_length    (rx_length[1]),
+        .dp1_tx_valid     (tx_valid[1]),
+        .dp1_tx_ready     (tx_ready[1]),
+        .dp1_tx_data      (tx_data[1]),
+        .dp1_tx_last      (tx_last[1]),
+        .dp1_tx_tag       (tx_tag[1]),
+        .dp1_tx_offset    (tx_offset[1]),
+        .dp1_tx_length    (tx_length[1]),
+        .dp1_tx_error     (tx_error[1]),
+        .dp1_xfer_valid   (xfer_valid[1]),
+        .dp1_xfer_ready   (xfer_ready[1]),
+        .dp1_xfer_tag     (xfer_tag[1]),
+        .dp1_xfer_offset  (xfer_offset[1]),
+        .dp1_xfer_length  (xfer_length[1]),
+        .dp1_xdone_valid  (xdone_valid[1]),
+        .dp1_xdone_tag    (xdone_tag[1]),
+        .dp1_xdone_error  (xdone_error[1]),
+        .dp2_rx_valid     (rx_valid[2]),
+        .dp2_rx_ready     (rx_ready[2]),
+        .dp2_rx_data      (rx_data[2]),
+        .dp2_rx_last      (rx_last[2]),
+        .dp2_rx_tag       (rx_tag[2]),
+        .dp2_rx_offset    (rx_offset[2]),
+        .dp2_rx_length    (rx_length[2]),
+        .dp2_tx_valid     (tx_valid[2]),
+        .dp2_tx_ready     (tx_ready[2]),
+        .dp2_tx_data      (tx_data[2]),
+        .dp2_tx_last      (tx_last[2]),
+        .dp2_tx_tag       (tx_tag[2]),
+        .dp2_tx_offset    (tx_offset[2]),
+        .dp2_tx_length    (tx_length[2]),
+        .dp2_tx_error     (tx_error[2]),
+        .dp2_xfer_valid   (xfer_valid[2]),
+        .dp2_xfer_ready   (xfer_ready[2]),
+        .dp2_xfer_tag     (xfer_tag[2]),
+        .dp2_xfer_offset  (xfer_offset[2]),
+        .dp2_xfer_length  (xfer_length[2]),
+        .dp2_xdone_valid  (xdone_valid[2]),
+        .dp2_xdone_tag    (xdone_tag[2]),
+        .dp2_xdone_error  (xdone_error[2]),
+        .dp3_rx_valid     (rx_valid[3]),
+        .dp3_rx_ready     (rx_ready[3]),
+        .dp3_rx_data      (rx_data[3]),
+        .dp3_rx_last      (rx_last[3]),
+        .dp3_rx_tag       (rx_tag[3]),
+        .dp3_rx_offset    (rx_offset[3]),
+        .dp3_rx_length    (rx_length[3]),
+        .dp3_tx_valid     (tx_valid[3]),
+        .dp3_tx_ready     (tx_ready[3]),
+        .dp3_tx_data      (tx_data[3]),
+        .dp3_tx_last      (tx_last[3]),
+        .dp3_tx_tag       (tx_tag[3]),
+        .dp3_tx_offset    (tx_offset[3]),
+        .dp3_tx_length    (tx_length[3]),
+        .dp3_tx_error     (tx_error[3]),
+        .dp3_xfer_valid   (xfer_valid[3]),
+        .dp3_xfer_ready   (xfer_ready[3]),
+        .dp3_xfer_tag     (xfer_tag[3]),
+        .dp3_xfer_offset  (xfer_offset[3]),
+        .dp3_xfer_length  (xfer_length[3]),
+        .dp3_xdone_valid  (xdone_valid[3]),
+        .dp3_xdone_tag    (xdone_tag[3]),
+        .dp3_xdone_error  (xdone_error[3]),
+        .dp4_rx_valid     (rx_valid[4]),
+        .dp4_rx_ready     (rx_ready[4]),
+        .dp4_rx_data      (rx_data[4]),
+        .dp4_rx_last      (rx_last[4]),
+        .dp4_rx_tag       (rx_tag[4]),
+        .dp4_rx_offset    (rx_offset[4]),
+        .dp4_rx_length    (rx_length[4]),
+        .dp4_tx_valid     (tx_valid[4]),
+        .dp4_tx_ready     (tx_ready[4]),
+        .dp4_tx_data      (tx_data[4]),
+        .dp4_tx_last      (tx_last[4]),
+        .dp4_tx_tag       (tx_tag[4]),
+        .dp4_tx_offset    (tx_offset[4]),
+        .dp4_tx_length    (tx_length[4]),
+        .dp4_tx_error     (tx_error[4]),
+        .dp4_xfer_valid   (xfer_valid[4]),
+        .dp4_xfer_ready   (xfer_ready[4]),
+        .dp4_xfer_tag     (xfer_tag[4]),
+        .dp4_xfer_offset  (xfer_offset[4]),
+        .dp4_xfer_length  (xfer_length[4]),
+        .dp4_xdone_valid  (xdone_valid[4]),
+        .dp4_xdone_tag    (xdone_tag[4]),
+        .dp4_xdone_error  (xdone_error[4]),
+        .dp5_rx_valid     (rx_valid[5]),
+        .dp5_rx_ready     (rx_ready[5]),
+        .dp5_rx_data      (rx_data[5]),
+        .dp5_rx_last      (rx_last[5]),
+        .dp5_rx_tag       (rx_tag[5]),
+        .dp5_rx_offset    (rx_offset[5]),
+        .dp5_rx_length    (rx_length[5]),
+        .dp5_tx_valid     (tx_valid[5]),
+        .dp5_tx_ready     (tx_ready[5]),
+        .dp5_tx_data      (tx_data[5]),
+        .dp5_tx_last      (tx_last[5]),
+        .dp5_tx_tag       (tx_tag[5]),
+        .dp5_tx_offset    (tx_offset[5]),
+        .dp5_tx_length    (tx_length[5]),
+        .dp5_tx_error     (tx_error[5]),
+        .dp5_xfer_valid   (xfer_valid[5]),
+        .dp5_xfer_ready   (xfer_ready[5]),
+        .dp5_xfer_tag     (xfer_tag[5]),
+        .dp5_xfer_offset  (xfer_offset[5]),
+        .dp5_xfer_length  (xfer_length[5]),
+        .dp5_xdone_valid  (xdone_valid[5]),
+        .dp5_xdone_tag    (xdone_tag[5]),
+        .dp5_xdone_error  (xdone_error[5]),
+        .dp6_rx_valid     (rx_valid[6]),
+        .dp6_rx_ready     (rx_ready[6]),
+        .dp6_rx_data      (rx_data[6]),
+        .dp6_rx_last      (rx_last[6]),
+        .dp6_rx_tag       (rx_tag[6]),
+        .dp6_rx_offset    (rx_offset[6]),
+        .dp6_rx_length    (rx_length[6]),
+        .dp6_tx_valid     (tx_valid[6]),
+        .dp6_tx_ready     (tx_ready[6]),
+        .dp6_tx_data      (tx_data[6]),
+        .dp6_tx_last      (tx_last[6]),
+        .dp6_tx_tag       (tx_tag[6]),
+        .dp6_tx_offset    (tx_offset[6]),
+        .dp6_tx_length    (tx_length[6]),
+        .dp6_tx_error     (tx_error[6]),
+        .dp6_xfer_valid   (xfer_valid[6]),
+        .dp6_xfer_ready   (xfer_ready[6]),
+        .dp6_xfer_tag     (xfer_tag[6]),
+        .dp6_xfer_offset  (xfer_offset[6]),
+        .dp6_xfer_length  (xfer_length[6]),
+        .dp6_xdone_valid  (xdone_valid[6]),
+        .dp6_xdone_tag    (xdone_tag[6]),
+        .dp6_xdone_error  (xdone_error[6]),
+        .dp7_rx_valid     (rx_valid[7]),
+        .dp7_rx_ready     (rx_ready[7]),
+        .dp7_rx_data      (rx_data[7]),
+        .dp7_rx_last      (rx_last[7]),
+        .dp7_rx_tag       (rx_tag[7]),
+        .dp7_rx_offset    (rx_offset[7]),
+        .dp7_rx_length    (rx_length[7]),
+        .dp7_tx_valid     (tx_valid[7]),
+        .dp7_tx_ready     (tx_ready[7]),
+        .dp7_tx_data      (tx_data[7]),
+        .dp7_tx_last      (tx_last[7]),
+        .dp7_tx_tag       (tx_tag[7]),
+        .dp7_tx_offset    (tx_offset[7]),
+        .dp7_tx_length    (tx_length[7]),
+        .dp7_tx_error     (tx_error[7]),
+        .dp7_xfer_valid   (xfer_valid[7]),
+        .dp7_xfer_ready   (xfer_ready[7]),
+        .dp7_xfer_tag     (xfer_tag[7]),
+        .dp7_xfer_offset  (xfer_offset[7]),
+        .dp7_xfer_length  (xfer_length[7]),
+        .dp7_xdone_valid  (xdone_valid[7]),
+        .dp7_xdone_tag    (xdone_tag[7]),
+        .dp7_xdone_error  (xdone_error[7]),
+        .rp_req           (rp_req),
+        .rp_ack           (rp_ack),
+        .rp_write         (rp_write),
+        .rp_addr          (rp_addr),
+        .rp_wdata         (rp_wdata),
+        .rp_rdata         (rp_rdata),
+        .rp_irq           (rp_irq)
+    );
+
+    // =========================================================================
+    // Testbench components
+    // =========================================================================
+
+    sgdma_tb_axi_memory u_memory (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .awid    (m_axi_awid),
+        .awaddr  (m_axi_awaddr),
+        .awlen   (m_axi_awlen),
+        .awsize  (m_axi_awsize),
+        .awburst (m_axi_awburst),
+        .awvalid (m_axi_awvalid),
+        .awready (m_axi_awready),
+        .wdata   (m_axi_wdata),
+        .wstrb   (m_axi_wstrb),
+        .wlast   (m_axi_wlast),
+        .wvalid  (m_axi_wvalid),
+        .wready  (m_axi_wready),
+        .bid     (m_axi_bid),
+        .bresp   (m_axi_bresp),
+        .bvalid  (m_axi_bvalid),
+        .bready  (m_axi_bready),
+        .arid    (m_axi_arid),
+        .araddr  (m_axi_araddr),
+        .arlen   (m_axi_arlen),
+        .arsize  (m_axi_arsize),
+        .arburst (m_axi_arburst),
+        .arvalid (m_axi_arvalid),
+        .arready (m_axi_arready),
+        .rid     (m_axi_rid),
+        .rdata   (m_axi_rdata),
+        .rresp   (m_axi_rresp),
+        .rlast   (m_axi_rlast),
+        .rvalid  (m_axi_rvalid),
+        .rready  (m_axi_rready)
+    );
+
+    for (genvar port = 0; port < PORTS; port++) begin : g_port
+        sgdma_tb_link_port u_link (
+            .clk         (clk),
+            .rst_n       (rst_n),
+            .port        (3'(port)),
+            .rx_valid    (rx_valid[port]),
+            .rx_ready    (rx_ready[port]),
+            .rx_data     (rx_data[port]),
+            .rx_last     (rx_last[port]),
+            .rx_tag      (rx_tag[port]),
+            .rx_offset   (rx_offset[port]),
+            .rx_length   (rx_length[port]),
+            .tx_valid    (tx_valid[port]),
+            .tx_ready    (tx_ready[port]),
+            .tx_data     (tx_data[port]),
+            .tx_last     (tx_last[port]),
+            .tx_tag      (tx_tag[port]),
+            .tx_offset   (tx_offset[port]),
+            .tx_length   (tx_length[port]),
+            .tx_error    (tx_error[port]),
+            .xfer_valid  (xfer_valid[port]),
+            .xfer_ready  (xfer_ready[port]),
+            .xfer_tag    (xfer_tag[port]),
+            .xfer_offset (xfer_offset[port]),
+            .xfer_length (xfer_length[port]),
+            .xdone_valid (xdone_valid[port]),
+            .xdone_tag   (xdone_tag[port]),
+            .xdone_error (xdone_error[port])
+        );
+    end
+
+    sgdma_tb_register_host u_register_host (
+        .reg_clk   (reg_clk),
+        .reg_rst_n (reg_rst_n),
+        .rp_req    (rp_req),
+        .rp_ack    (rp_ack),
+        .rp_write  (rp_write),
+        .rp_addr   (rp_addr),
+        .rp_wdata  (rp_wdata),
+        .rp_rdata  (rp_rdata),
+        .rp_irq    (rp_irq)
+    );
+
+    sgdma_tb_tap_driver u_tap (
+        .tck    (tck),
+        .trst_n (trst_n),
+        .tms    (tms),
+        .tdi    (tdi),
+        .tdo    (tdo)
+    );
+
+    // =========================================================================
+    // Clocks
+    // =========================================================================
+
+    // Phases are chosen so that the three clocks never share an edge pattern
+    initial begin
+        clk = 1'b0;
+        if ($value$plusargs("period_ns=%f", period_ns)) begin
+        end
+        #1.3;
+        forever begin
+            clk = 1'b1;
+            #(period_ns / 2.0);
+            clk = 1'b0;
+            #(period_ns / 2.0);
+        end
+    end
+
+    initial begin
+        reg_clk = 1'b0;
+        #3.1;
+        forever begin
+            reg_clk = 1'b1;
+            #10.0;
+            reg_clk = 1'b0;
+            #10.0;
+        end
+    end
+
+    initial begin
+        tck = 1'b0;
+        #11.7;
+        forever begin
+            tck = 1'b1;
+            #20.0;
+            tck = 1'b0;
+            #20.0;
+        end
+    end
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+    end
+
+    // =========================================================================
+    // Watchdog
+    // =========================================================================
+
+    longint watchdog_cycles = 30000;
+
+    always @(posedge clk) begin
+        if (longint'(cycle) > watchdog_cycles) begin
+            fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+            $display("BENCH FAIL");
+            $error("watchdog");
+            $finish;
+        end
+        if (error_count >= error_limit) begin
+            $display("%t stopping after %0d errors", $realtime, error_count);
+            $display("BENCH FAIL");
+            $error("%0d errors", error_count);
+            $finish;
+        end
+    end
+
+    // =========================================================================
+    // Basic steps
+    // =========================================================================
+
+    task automatic wait_cycles(int count);
+        repeat (count) begin
+            @(posedge clk);
+        end
+    endtask
+
+    // The testbench drives inputs on the falling edge
+    task automatic at_drive_point();
+        @(negedge clk);
+    endtask
+
+    task automatic register_access(bit write, bit [11:0] address, bit [31:0] data,
+                                   output bit [31:0] read_data);
+        bit completed;
+        u_register_host.access(write, address, data, read_data, completed);
+        if (!completed) begin
+            fail($sformatf("register %s of %h did not complete", write ? "write" : "read", address));
+        end
+    endtask
+
+    task automatic register_write(bit [11:0] address, bit [31:0] data);
+        bit [31:0] unused;
+        register_access(1'b1, address, data, unused);
+    endtask
+
+    task automatic register_read(bit [11:0] address, output bit [31:0] data);
+        register_access(1'b0, address, 32'h0, data);
+    endtask
+
+    task automatic register_expect(bit [11:0] address, bit [31:0] expected, string what);
+        bit [31:0] value;
+        register_read(address, value);
+        if (value !== expected) begin
+            fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+        end
+    endtask
+
+    // =========================================================================
+    // Resets
+    // =========================================================================
+
+    bit [31:0] staging_value[5];
+    bit        staging_known[5];
+
+    task automatic power_on_reset();
+        rst_n     = 1'b1;
+        reg_rst_n = 1'b1;
+        trst_n    = 1'b1;
+        test_mode = 1'b0;
+        scan_en   = 1'b0;
+        scan_in   = '0;
+        #0.5;
+        rst_n     = 1'b0;
+        reg_rst_n = 1'b0;
+        trst_n    = 1'b0;
+        wait_cycles(24);
+        #2.9;
+        trst_n = 1'b1;
+        #5.3;
+        reg_rst_n = 1'b1;
+        at_drive_point();
+        rst_n = 1'b1;
+        wait_cycles(12);
+    endtask
+
+    task automatic assert_core_reset();
+        at_drive_point();
+        rst_n = 1'b0;
+        model.core_reset();
+        staging_known = '{default: 1'b0};
+    endtask
+
+    task automatic core_reset(int length);
+        assert_core_reset();
+        wait_cycles(length);
+        at_drive_point();
+        rst_n = 1'b1;
+    endtask
+
+    // =========================================================================
+    // Tag commands
+    // =========================================================================
+
+    task automatic write_staging(int index, bit [11:0] address, bit [31:0] value);
+        if (!staging_known[index] || staging_value[index] != value) begin
+            register_write(address, value);
+            staging_value[index] = value;
+            staging_known[index] = 1'b1;
+        end
+    endtask
+
+    function automatic bit [31:0] command_word(int tag, int port, bit outbound, bit first_last,
+                                               int command);
+        bit [31:0] word;
+        word        = '0;
+        word[7:0]   = 8'(tag);
+        word[10:8]  = 3'(port);
+        word[12]    = outbound;
+        word[13]    = first_last;
+        word[17:16] = 2'(command);
+        return word;
+    endfunction
+
+    task automatic start_tag(sgdma_scatter_list list);
+        write_staging(0, REG_ELEM_ADDR_L, list.element_address[0][31:0]);
+        write_staging(1, REG_ELEM_ADDR_H, {24'h0, list.element_address[0][39:32]});
+        write_staging(2, REG_ELEM_LEN, list.element_length[0]);
+        if (!list.first_last) begin
+            write_staging(3, REG_NEXT_L, list.next_pointer[31:0]);
+            write_staging(4, REG_NEXT_H, {24'h0, list.next_pointer[39:32]});
+        end
+        register_write(REG_COMMAND, command_word(list.tag, list.port, list.outbound,
+                                                 list.first_last, COMMAND_START));
+        model.tag_started(list);
+    endtask
+
+    function automatic int bound_port(int tag);
+        return (model.tag_list[tag] != null) ? model.tag_list[tag].port : 0;
+    endfunction
+
+    task automatic end_tag(int tag);
+        register_write(REG_COMMAND, command_word(tag, bound_port(tag), 1'b0, 1'b0, COMMAND_END));
+        model.tag_ended(tag);
+    endtask
+
+    task automatic abort_tag(int tag);
+        register_write(REG_COMMAND, command_word(tag, bound_port(tag), 1'b0, 1'b0, COMMAND_ABORT));
+        model.tag_aborted(tag);
+    endtask
+
+    // =========================================================================
+    // Lists
+    // =========================================================================
+
+    typedef int unsigned length_queue_t[$];
+
+    function automatic length_queue_t random_lengths(int count, int low, int high);
+        length_queue_t lengths;
+        for (int i = 0; i < count; i++) begin
+            lengths.push_back(model.random.range(low, high));
+        end
+        return lengths;
+    endfunction
+
+    function automatic length_queue_t equal_lengths(int count, int length);
+        length_queue_t lengths;
+        for (int i = 0; i < count; i++) begin
+            lengths.push_back(length);
+        end
+        return lengths;
+    endfunction
+
+    // Mixes tiny elements, so that consecutive beats cross element ends
+    function automatic length_queue_t mixed_lengths(int count);
+        length_queue_t lengths;
+        for (int i = 0; i < count; i++) begin
+            case (model.random.range(0, 5))
+                0:       lengths.push_back(model.random.range(1, 8));
+                1:       lengths.push_back(model.random.range(9, 24));
+                2:       lengths.push_back(model.random.range(25, 200));
+                3:       lengths.push_back(model.random.range(200, 1500));
+                4:       lengths.push_back(model.random.range(1500, 4000));
+                default: lengths.push_back(model.random.range(1, 64));
+            endcase
+        end
+        return lengths;
+    endfunction
+
+    function automatic sgdma_scatter_list make_list(int tag, int port, bit outbound,
+                                                     length_queue_t lengths, int chain_percent = 25,
+                                                     int misalign_percent = 70);
+        return model.build_list(tag, port, outbound, lengths, chain_percent, misalign_percent);
+    endfunction
+
+    // One element at a chosen alignment, for the rate and latency runs
+    function automatic sgdma_scatter_list single_element_list(int tag, int port, bit outbound,
+                                                               int length, int misalign);
+        sgdma_scatter_list list;
+        list               = new();
+        list.tag           = tag;
+        list.port          = port;
+        list.outbound      = outbound;
+        list.element_address.push_back(64'(model.allocate_data(length, misalign)));
+        list.element_length.push_back(length);
+        list.element_start.push_back(0);
+        list.descriptor_address.push_back('0);
+        list.first_last    = 1'b1;
+        list.total_length  = length;
+        list.placeable_end = length;
+        list.end_cause     = CAUSE_OFFSET;
+        return list;
+    endfunction
+
+    // =========================================================================
+    // Traffic
+    // =========================================================================
+
+    sgdma_frame    staged_frames[TAGS][$];
+    sgdma_transfer staged_requests[TAGS][$];
+
+    function automatic sgdma_frame send_frame(int port, int tag, longint offset, int length,
+                                              int gap_percent = -1);
+        sgdma_frame frame;
+        frame             = model.make_frame(port, tag, offset, length);
+        frame.gap_percent = (gap_percent < 0) ? rx_gap_percent[port] : gap_percent;
+        model.inbound_frame(frame);
+        rx_queue[port].push_back(frame);
+        rx_busy[port] = 1'b1;
+        return frame;
+    endfunction
+
+    function automatic sgdma_transfer send_request(int port, int tag, longint offset, longint length);
+        sgdma_transfer transfer;
+        transfer        = new();
+        transfer.port   = port;
+        transfer.tag    = tag;
+        transfer.offset = 32'(offset);
+        transfer.length = 32'(length);
+        xfer_queue[port].push_back(transfer);
+        xfer_busy[port] = 1'b1;
+        return transfer;
+    endfunction
+
+    // Frames of 1 KB at full_percent, of 1 to 16 bytes at tiny_percent, else of any length
+    function automatic void stage_frames(int port, int tag, longint start, longint finish,
+                                         int full_percent, int tiny_percent);
+        sgdma_frame frame;
+        int         length;
+        while (start < finish) begin
+            if (model.random.chance(full_percent)) begin
+                length = FRAME_MAX;
+            end else if (model.random.chance(tiny_percent)) begin
+                length = model.random.range(1, 16);
+            end else begin
+                length = model.random.range(1, FRAME_MAX);
+            end
+            if (longint'(length) > finish - start) begin
+                length = int'(finish - start);
+            end
+            frame             = new();
+            frame.port        = port;
+            frame.tag         = tag;
+            frame.offset      = 32'(start);
+            frame.length      = length;
+            staged_frames[tag].push_back(frame);
+            start += length;
+        end
+    endfunction
+
+    // Interleaves the staged frames of several tags on one port, in order per tag
+    function automatic void send_staged_frames(int port, int tags[$]);
+        int         ready[$];
+        int         tag;
+        sgdma_frame staged;
+        forever begin
+            ready.delete();
+            foreach (tags[i]) begin
+                if (staged_frames[tags[i]].size() > 0) begin
+                    ready.push_back(tags[i]);
+                end
+            end
+            if (ready.size() == 0) begin
+                break;
+            end
+            tag    = ready[model.random.range(0, ready.size() - 1)];
+            staged = staged_frames[tag].pop_front();
+            void'(send_frame(port, tag, staged.offset, staged.length));
+        end
+    endfunction
+
+    function automatic void stage_requests(int port, int tag, longint start, longint finish,
+                                           int low, int high);
+        sgdma_transfer transfer;
+        longint        length;
+        while (start < finish) begin
+            length = model.random.range(low, high);
+            if (length > finish - start) begin
+                length = finish - start;
+            end
+            transfer        = new();
+            transfer.port   = port;
+            transfer.tag    = tag;
+            transfer.offset = 32'(start);
+            transfer.length = 32'(length);
+            staged_requests[tag].push_back(transfer);
+            start += length;
+        end
+    endfunction
+
+    function automatic void send_staged_requests(int port, int tags[$]);
+        int            ready[$];
+        int            tag;
+        sgdma_transfer staged;
+        forever begin
+            ready.delete();
+            foreach (tags[i]) begin
+                if (staged_requests[tags[i]].size() > 0) begin
+                    ready.push_back(tags[i]);
+                end
+            end
+            if (ready.size() == 0) begin
+                break;
+            end
+            tag    = ready[model.random.range(0, ready.size() - 1)];
+            staged = staged_requests[tag].pop_front();
+            void'(send_request(port, tag, staged.offset, staged.length));
+        end
+    endfunction
+
+    function automatic bit ports_busy();
+        for (int port = 0; port < PORTS; port++) begin
+            if (rx_busy[port] || xfer_busy[port]) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    task automatic wait_traffic(int limit, string what);
+        longint start;
+        start = longint'(cycle);
+        while (ports_busy()) begin
+            wait_cycles(16);
+            if (longint'(cycle) - start > limit) begin
+                for (int port = 0; port < PORTS; port++) begin
+                    if (rx_busy[port] || xfer_busy[port]) begin
+                        fail($sformatf("%s: drive port %0d still busy after %0d cycles (%0d frames queued, inbound %0d, requests %0d)",
+                                       what, port, limit, rx_queue[port].size(), rx_busy[port],
+                                       xfer_busy[port]));
+                    end
+                end
+                break;
+            end
+        end
+    endtask
+
+    task automatic wait_written(int limit, string what);
+        longint start;
+        start = longint'(cycle);
+        while (model.missing_bytes() != 0) begin
+            wait_cycles(32);
+            if (longint'(cycle) - start > limit) begin
+                fail($sformatf("%s: %0d frame bytes never reached host memory", what,
+                               model.missing_bytes()));
+                break;
+            end
+        end
+    endtask
+
+    // =========================================================================
+    // Logs
+    // =========================================================================
+
+    bit poller_on;
+    bit poller_active;
+    int poller_interval = 1500;
+
+    task automatic poll_logs();
+        bit [31:0] value;
+        for (int i = 0; i < 17; i++) begin
+            register_read(REG_ERR_LOG, value);
+            if (!value[31]) begin
+                break;
+            end
+            model.error_entry(value);
+        end
+        for (int i = 0; i < 17; i++) begin
+            register_read(REG_DONE_LOG, value);
+            if (!value[31]) begin
+                break;
+            end
+            model.done_entry(value);
+        end
+    endtask
+
+    initial begin
+        poller_on = 1'b0;
+        forever begin
+            wait_cycles(poller_interval);
+            if (poller_on) begin
+                poller_active = 1'b1;
+                poll_logs();
+                poller_active = 1'b0;
+            end
+        end
+    end
+
+    task automatic wait_dones(int limit, string what);
+        longint start;
+        start = longint'(cycle);
+        forever begin
+            poll_logs();
+            if (model.dones_pending() == 0) begin
+                break;
+            end
+            if (longint'(cycle) - start > limit) begin
+                foreach (model.done_expected[key]) begin
+                    fail($sformatf("%s: tag %0d %s never completed", what, key % 256,
+                                   key >= 256 ? "abort" : "end"));
+                end
+                model.done_expected.delete();
+                break;
+            end
+            wait_cycles(64);
+        end
+    endtask
+
+    // Ends every tag, waits for their completion and checks the error log
+    task automatic close_phase(int tags[$], int limit, string what);
+        wait_traffic(limit, what);
+        foreach (tags[i]) begin
+            end_tag(tags[i]);
+            if (i % 8 == 7) begin
+                poll_logs();
+            end
+        end
+        wait_dones(limit, what);
+        poll_logs();
+        register_expect_masked(REG_STATUS, 32'h0, 32'h4, $sformatf("%s: error log overflow", what));
+        model.check_errors_seen(what);
+        $display("%t %s done: %0d frames, %0d outbound frames checked, %0d requests, %0d errors so far",
+                 $realtime, what, model.frames_expected, model.tx_frames_checked,
+                 model.requests_done, error_count);
+    endtask
+
+    task automatic finish_run();
+        poller_on = 1'b0;
+        poll_logs();
+        model.check_errors_seen("end of run");
+        if (model.dones_pending() != 0) begin
+            fail($sformatf("%0d tag completions outstanding at the end", model.dones_pending()));
+        end
+        for (int port = 0; port < PORTS; port++) begin
+            for (int i = 0; i < model.open_requests[port].size(); i++) begin
+                fail($sformatf("drive port %0d request tag %0d never completed", port,
+                               model.open_requests[port][i].tag));
+            end
+        end
+        $display("%t run over: %0d cycles, %0d inbound frames, %0d outbound frames of %0d bytes, %0d requests, %0d error and %0d done log entries",
+                 $realtime, cycle, model.frames_expected, model.tx_frames_checked,
+                 model.tx_bytes_checked, model.requests_done, model.errors_logged, model.dones_logged);
+        if (error_count == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL");
+            $error("%0d errors", error_count);
+        end
+        $finish;
+    endtask
+
+    task automatic wait_header(sgdma_frame frame);
+        while (frame.header_edge == 0) begin
+            wait_cycles(1);
+        end
+    endtask
+
+    task automatic wait_last(sgdma_frame frame);
+        while (frame.last_edge == 0) begin
+            wait_cycles(1);
+        end
+    endtask
+
+    task automatic wait_accepted(sgdma_transfer transfer);
+        while (transfer.accept_edge == 0) begin
+            wait_cycles(1);
+        end
+    endtask
+
+    // =========================================================================
+    // Settings
+    // =========================================================================
+
+    task automatic axi_random(int ready_percent, int delay_max);
+        axi_config.aw_ready_percent = ready_percent;
+        axi_config.w_ready_percent  = ready_percent;
+        axi_config.ar_ready_percent = ready_percent;
+        axi_config.b_delay_min      = 0;
+        axi_config.b_delay_max      = delay_max;
+        axi_config.r_delay_min      = 1;
+        axi_config.r_delay_max      = delay_max;
+        axi_config.r_gap_percent    = 100 - ready_percent;
+        axi_config.r_interleave     = 1'b1;
+        axi_config.b_reorder        = 1'b1;
+    endtask
+
+    task automatic axi_full_rate();
+        axi_config.aw_ready_percent = 100;
+        axi_config.w_ready_percent  = 100;
+        axi_config.ar_ready_percent = 100;
+        axi_config.b_delay_min      = 2;
+        axi_config.b_delay_max      = 2;
+        axi_config.r_delay_min      = 2;
+        axi_config.r_delay_max      = 2;
+        axi_config.r_gap_percent    = 0;
+        axi_config.r_interleave     = 1'b0;
+        axi_config.b_reorder        = 1'b0;
+    endtask
+
+    task automatic links(int gap_percent, int idle_max, int ready_percent);
+        for (int port = 0; port < PORTS; port++) begin
+            rx_gap_percent[port]   = gap_percent;
+            rx_idle_max[port]      = idle_max;
+            tx_ready_percent[port] = ready_percent;
+        end
+    endtask
+
+    // =========================================================================
+    // Inbound placement run
+    // =========================================================================
+
+    task automatic run_inbound();
+        sgdma_scatter_list list;
+        length_queue_t     lengths;
+        int                port_tags[$];
+        int                tags[$];
+        int                tag;
+
+        axi_random(70, 16);
+        links(0, 0, 100);
+        for (int port = 1; port < PORTS; port += 2) begin
+            rx_gap_percent[port] = 30;
+            rx_idle_max[port]    = 4;
+        end
+        poller_on = 1'b1;
+
+        // Three tags a port with mixed, tiny and large elements, frames interleaved
+        for (int port = 0; port < PORTS; port++) begin
+            port_tags.delete();
+            for (int kind = 0; kind < 3; kind++) begin
+                tag = 32 * kind + port;
+                case (kind)
+                    0:       lengths = mixed_lengths(5);
+                    1:       lengths = random_lengths(14, 1, 24);
+                    default: lengths = random_lengths(2, 400, 2000);
+                endcase
+                list = make_list(tag, port, 1'b0, lengths, 30, 80);
+                start_tag(list);
+                stage_frames(port, tag, 0, list.total_length, 25, 15);
+                port_tags.push_back(tag);
+                tags.push_back(tag);
+            end
+            send_staged_frames(port, port_tags);
+        end
+        close_phase(tags, 60000, "inbound");
+    endtask
+
+    // =========================================================================
+    // Outbound splitting run
+    // =========================================================================
+
+    task automatic run_outbound();
+        sgdma_scatter_list list;
+        length_queue_t     lengths;
+        int                port_tags[$];
+        int                tags[$];
+        int                tag;
+
+        axi_random(70, 16);
+        links(0, 0, 100);
+        for (int port = 1; port < PORTS; port += 2) begin
+            tx_ready_percent[port] = 60;
+        end
+        poller_on = 1'b1;
+
+        // Three tags a port, requests of 1 to 4000 bytes interleaved
+        for (int port = 0; port < PORTS; port++) begin
+            port_tags.delete();
+            for (int kind = 0; kind < 3; kind++) begin
+                tag = 32 * kind + port;
+                case (kind)
+                    0:       lengths = mixed_lengths(5);
+                    1:       lengths = random_lengths(14, 1, 24);
+                    default: lengths = random_lengths(2, 400, 2500);
+                endcase
+                list = make_list(tag, port, 1'b1, lengths, 30, 80);
+                start_tag(list);
+                stage_requests(port, tag, 0, list.total_length, 1, 4000);
+                port_tags.push_back(tag);
+                tags.push_back(tag);
+            end
+            send_staged_requests(port, port_tags);
+        end
+        close_phase(tags, 60000, "outbound");
+    endtask
+
+    // =========================================================================
+    // Out-of-order frames and more tags than tracker entries
+    // =========================================================================
+
+    // Frames of one tag in random order, holding every frame's elements,
+    // counted from the oldest frame not yet placed, to the reorder limit.
+    task automatic send_reordered(sgdma_scatter_list list, int frame_low, int frame_high,
+                                  int limit);
+        longint offsets[$];
+        int     lengths[$];
+        int     first_element[$];
+        int     last_element[$];
+        bit     sent[$];
+        int     recent[$];
+        int     candidates[$];
+        int     base;
+        int     oldest;
+        int     pick;
+        int     length;
+        int     remaining;
+        int     widest;
+        int     out_of_order;
+        longint start;
+
+        widest       = 0;
+        out_of_order = 0;
+        start        = 0;
+        // A frame spans at most half the limit, so the window can always move on
+        while (start < list.total_length) begin
+            length = model.random.range(frame_low, frame_high);
+            if (longint'(length) > list.total_length - start) begin
+                length = int'(list.total_length - start);
+            end
+            while (list.find(start + length - 1) - list.find(start) + 1 > limit / 2) begin
+                length = int'(list.element_start[list.find(start + length - 1)] - start);
+            end
+            offsets.push_back(start);
+            lengths.push_back(length);
+            first_element.push_back(list.find(start));
+            last_element.push_back(list.find(start + length - 1));
+            sent.push_back(1'b0);
+            start += length;
+        end
+
+        remaining = offsets.size();
+        oldest    = 0;
+        while (remaining > 0) begin
+            while (sent[oldest]) begin
+                oldest++;
+            end
+            base = first_element[oldest];
+            foreach (recent[i]) begin
+                if (first_element[recent[i]] < base) begin
+                    base = first_element[recent[i]];
+                end
+            end
+            candidates.delete();
+            for (int i = oldest; i < offsets.size(); i++) begin
+                if (!sent[i] && last_element[i] - base + 1 <= limit) begin
+                    candidates.push_back(i);
+                end
+            end
+            if (candidates.size() == 0) begin
+                wait_traffic(20000, "reorder");
+                wait_cycles(300);
+                recent.delete();
+                candidates.push_back(oldest);
+                base = first_element[oldest];
+            end
+            pick = candidates[model.random.range(0, candidates.size() - 1)];
+            if (last_element[pick] - base + 1 > widest) begin
+                widest = last_element[pick] - base + 1;
+            end
+            if (pick != oldest) begin
+                out_of_order++;
+            end
+            void'(send_frame(list.port, list.tag, offsets[pick], lengths[pick]));
+            sent[pick] = 1'b1;
+            remaining--;
+            recent.push_back(pick);
+            if (recent.size() > 2) begin
+                void'(recent.pop_front());
+            end
+            // Keep the link queue short, so the order above is the arrival order
+            while (rx_queue[list.port].size() > 1) begin
+                wait_cycles(8);
+            end
+        end
+        $display("%t tag %0d: %0d frames, %0d out of order, widest span %0d elements",
+                 $realtime, list.tag, offsets.size(), out_of_order, widest);
+    endtask
+
+    task automatic run_reorder();
+        sgdma_scatter_list lists[$];
+        sgdma_scatter_list list;
+        int                tags[$];
+
+        axi_random(80, 10);
+        links(10, 2, 100);
+        poller_on = 1'b1;
+
+        // Out of order to the limit, one tag on each of four ports
+        for (int port = 0; port < 4; port++) begin
+            list = make_list(port, port, 1'b0, random_lengths(30, 64, 600), 20, 80);
+            start_tag(list);
+            lists.push_back(list);
+            tags.push_back(port);
+        end
+        fork
+            send_reordered(lists[0], 100, 1024, 16);
+            send_reordered(lists[1], 100, 1024, 16);
+            send_reordered(lists[2], 8, 300, 16);
+            send_reordered(lists[3], 600, 1024, 16);
+        join
+        close_phase(tags, 60000, "reorder limit");
+
+        // Seventeen tags of 2 KB elements, offset 0 of each, then 1 KB and 2 KB of each
+        tags.delete();
+        for (int tag = 128; tag < 145; tag++) begin
+            list = make_list(tag, 0, 1'b0, equal_lengths(2, 2048), 0, 50);
+            start_tag(list);
+            tags.push_back(tag);
+        end
+        foreach (tags[i]) begin
+            void'(send_frame(0, tags[i], 0, 1024));
+        end
+        foreach (tags[i]) begin
+            void'(send_frame(0, tags[i], 1024, 1024));
+            void'(send_frame(0, tags[i], 2048, 1024));
+        end
+        close_phase(tags, 60000, "seventeen tags of 2 KB elements");
+    endtask
+
+    task automatic run_tracker();
+        sgdma_scatter_list list;
+        sgdma_transfer     transfer;
+        length_queue_t     lengths;
+        int                tags[$];
+        int                port_tags[$];
+        longint            start;
+
+        axi_random(85, 8);
+        links(5, 2, 90);
+        poller_on = 1'b1;
+
+        // Request that skips seventeen of twenty 4 KB elements
+        list = make_list(160, 1, 1'b1, equal_lengths(20, 4096), 20, 0);
+        start_tag(list);
+        model.tag_may_error[160] = 1'b1;
+        model.expect_error(ANY_CAUSE, 1, 160, 1'b0);
+        transfer = send_request(1, 160, 17 * 4096, 4096);
+        start = longint'(cycle);
+        while (xdone_count[1] == 0 && longint'(cycle) - start < 30000) begin
+            wait_cycles(32);
+        end
+        if (xdone_count[1] == 0) begin
+            fail("request skipping seventeen elements never completed");
+        end else begin
+            $display("%t skip of seventeen elements: %0d frames sent", $realtime, tx_frames[1]);
+        end
+
+        // The same on an inbound tag, then frames behind it
+        list = make_list(161, 2, 1'b0, equal_lengths(20, 4096), 20, 0);
+        start_tag(list);
+        model.tag_may_error[161] = 1'b1;
+        model.expect_error(ANY_CAUSE, 2, 161, 1'b0);
+        void'(send_frame(2, 161, 17 * 4096 + 100, 1024));
+        void'(send_frame(2, 161, 0, 1024));
+        void'(send_frame(2, 161, 5000, 1024));
+        tags = '{160, 161};
+        close_phase(tags, 40000, "skip of seventeen elements");
+
+        // Seventeen inbound tags interleaved on one port, seventeen outbound on another
+        tags.delete();
+        port_tags.delete();
+        for (int tag = 32; tag < 49; tag++) begin
+            list = single_element_list(tag, 6, 1'b0, 2500, model.random.range(0, 63));
+            start_tag(list);
+            stage_frames(6, tag, 0, list.total_length, 30, 20);
+            port_tags.push_back(tag);
+            tags.push_back(tag);
+        end
+        send_staged_frames(6, port_tags);
+        port_tags.delete();
+        for (int tag = 0; tag < 17; tag++) begin
+            lengths = random_lengths(1, 64, 1500);
+            lengths.push_front(1000);
+            list = make_list(tag, 3, 1'b1, lengths, 25, 60);
+            start_tag(list);
+            stage_requests(3, tag, 0, list.total_length, 300, 2000);
+            port_tags.push_back(tag);
+            tags.push_back(tag);
+        end
+        send_staged_requests(3, port_tags);
+        close_phase(tags, 60000, "interleaved tags");
+    endtask
+
+    // =========================================================================
+    // Tag end with frames in flight, abort and tag reuse
+    // =========================================================================
+
+    task automatic run_end_abort();
+        sgdma_scatter_list list;
+        sgdma_frame        last_frame[PORTS];
+        sgdma_transfer     transfer;
+        int                tags[$];
+        longint            start;
+
+        // End while the last frame streams in, and while its writes wait.
+        // The done log is polled often, so that a write landing after its
+        // tag's completion is caught.
+        axi_random(50, 40);
+        axi_config.b_delay_min = 20;
+        axi_config.b_delay_max = 60;
+        links(30, 3, 100);
+        poller_on       = 1'b1;
+        poller_interval = 40;
+        for (int port = 0; port < 4; port++) begin
+            list = make_list(port, port, 1'b0, random_lengths(3, 300, 2000), 20, 70);
+            start_tag(list);
+            start = 0;
+            while (start < list.total_length) begin
+                last_frame[port] = send_frame(port, port, start,
+                                              int'((list.total_length - start > 1024) ? 1024 : list.total_length - start));
+                start += last_frame[port].length;
+            end
+        end
+        fork
+            begin
+                wait_header(last_frame[0]);
+                end_tag(0);
+            end
+            begin
+                wait_header(last_frame[1]);
+                end_tag(1);
+            end
+            begin
+                wait_last(last_frame[2]);
+                end_tag(2);
+            end
+            begin
+                wait_last(last_frame[3]);
+                end_tag(3);
+            end
+        join
+        wait_dones(40000, "end with frames in flight");
+        model.check_errors_seen("end with frames in flight");
+
+        // End while an outbound request is in progress
+        links(0, 0, 30);
+        list = make_list(8, 4, 1'b1, random_lengths(4, 1000, 3000), 20, 70);
+        start_tag(list);
+        transfer = send_request(4, 8, 0, list.total_length);
+        wait_accepted(transfer);
+        end_tag(8);
+        wait_dones(40000, "end during a request");
+        if (xdone_count[4] != 1) begin
+            fail("tag end completed before its transfer request");
+        end
+
+        // Abort while a long walk is in flight, then reuse the tag
+        axi_config.r_delay_min = 20;
+        axi_config.r_delay_max = 50;
+        poller_interval        = 200;
+        list = make_list(9, 5, 1'b0, random_lengths(40, 64, 200), 50, 70);
+        start_tag(list);
+        last_frame[5] = send_frame(5, 9, list.total_length - 700, 600);
+        wait_header(last_frame[5]);
+        wait_cycles(4);
+        abort_tag(9);
+        wait_dones(40000, "abort during a walk");
+        wait_cycles(300);
+        poll_logs();
+        model.check_errors_seen("abort during a walk");
+        for (int round = 0; round < 2; round++) begin
+            list = make_list(9, 6 + round % 2, round == 1, random_lengths(3, 100, 1500), 30, 70);
+            start_tag(list);
+            if (list.outbound) begin
+                void'(send_request(list.port, 9, 0, list.total_length));
+            end else begin
+                stage_frames(list.port, 9, 0, list.total_length, 30, 10);
+                send_staged_frames(list.port, '{9});
+            end
+            tags = '{9};
+            close_phase(tags, 40000, $sformatf("reuse %0d of an aborted tag", round));
+        end
+
+        // Abort an outbound request in progress, then reuse the tag inbound
+        axi_random(70, 10);
+        links(0, 0, 15);
+        list = make_list(10, 7, 1'b1, random_lengths(4, 3000, 4000), 20, 70);
+        start_tag(list);
+        transfer = send_request(7, 10, 0, list.total_length);
+        start = longint'(cycle);
+        while (tx_frames[7] == 0 && longint'(cycle) - start < 20000) begin
+            wait_cycles(8);
+        end
+        abort_tag(10);
+        wait_dones(40000, "abort during a request");
+        model.check_errors_seen("abort during a request");
+        links(10, 2, 100);
+        list = make_list(10, 7, 1'b0, random_lengths(3, 100, 1500), 30, 70);
+        start_tag(list);
+        stage_frames(7, 10, 0, list.total_length, 30, 10);
+        send_staged_frames(7, '{10});
+        tags = '{10};
+        close_phase(tags, 40000, "reuse after an aborted request");
+
+        // Start, one frame, end, twice over
+        for (int round = 0; round < 2; round++) begin
+            list = make_list(11, 2, 1'b0, random_lengths(2, 10, 700), 0, 70);
+            start_tag(list);
+            void'(send_frame(2, 11, 0, int'(list.total_length > 1024 ? 1024 : list.total_length)));
+            wait_traffic(20000, "quick reuse");
+            end_tag(11);
+            wait_dones(20000, "quick reuse");
+        end
+        model.check_errors_seen("quick reuse");
+    endtask
+
+    // =========================================================================
+    // Error outcomes run
+    // =========================================================================
+
+    task automatic run_errors();
+        sgdma_scatter_list list;
+        sgdma_frame        frame;
+        int                tags[$];
+        bit [39:0]         block;
+
+        axi_random(80, 8);
+        links(10, 2, 90);
+        poller_on       = 1'b1;
+        poller_interval = 60;
+
+        // Write error response
+        list = make_list(1, 0, 1'b0, equal_lengths(3, 2048), 0, 100);
+        block = (list.address_of(3000) & ~40'h3F);
+        model.memory.add_error(block, block | 40'h3F, 1'b1, 1'b0);
+        start_tag(list);
+        stage_frames(0, 1, 0, list.total_length, 60, 0);
+        send_staged_frames(0, '{1});
+        tags.push_back(1);
+
+        // Read error response, then a request past it
+        list = make_list(2, 1, 1'b1, equal_lengths(3, 2048), 0, 100);
+        block = (list.address_of(2500) & ~40'h3F);
+        model.memory.add_error(block, block | 40'h3F, 1'b0, 1'b1);
+        start_tag(list);
+        void'(send_request(1, 2, 0, list.total_length));
+        void'(send_request(1, 2, 4096, 2048));
+        tags.push_back(2);
+
+        // Element read error, inbound and outbound
+        list = make_list(3, 2, 1'b0, random_lengths(8, 100, 600), 0, 50);
+        model.fail_fetch(list, 5);
+        start_tag(list);
+        stage_frames(2, 3, 0, list.placeable_end, 0, 0);
+        send_staged_frames(2, '{3});
+        void'(send_frame(2, 3, list.placeable_end, 100));
+        tags.push_back(3);
+        list = make_list(4, 3, 1'b1, random_lengths(8, 100, 600), 0, 50);
+        model.fail_fetch(list, 4);
+        start_tag(list);
+        void'(send_request(3, 4, 0, list.total_length));
+        tags.push_back(4);
+        close_phase(tags, 40000, "host error responses");
+
+        // Element address plus length past 2^40, and one that ends exactly there
+        tags.delete();
+        list = make_list(5, 4, 1'b0, random_lengths(6, 100, 600), 0, 50);
+        model.break_element(list, 3, 2);
+        start_tag(list);
+        stage_frames(4, 5, 0, list.placeable_end, 0, 0);
+        send_staged_frames(4, '{5});
+        void'(send_frame(4, 5, list.placeable_end + 10, 50));
+        tags.push_back(5);
+        list = single_element_list(6, 5, 1'b1, 700, 0);
+        list.element_address[0] = 64'h100_0000_0000 - 64'd700;
+        start_tag(list);
+        void'(send_request(5, 6, 0, 700));
+        tags.push_back(6);
+
+        // Address bits above 39, zero length, chain loop, five chain elements
+        list = make_list(8, 5, 1'b1, random_lengths(5, 100, 600), 0, 50);
+        model.break_element(list, 2, 1);
+        start_tag(list);
+        void'(send_request(5, 8, 0, list.total_length));
+        tags.push_back(8);
+        list = make_list(9, 6, 1'b0, random_lengths(6, 100, 600), 0, 50);
+        model.break_element(list, 4, 0);
+        start_tag(list);
+        void'(send_frame(6, 9, list.element_start[4] + 1, 30));
+        void'(send_frame(6, 9, 0, 40));
+        tags.push_back(9);
+        list = make_list(10, 7, 1'b0, random_lengths(6, 100, 600), 0, 50);
+        model.chain_before(list, 3, 0);
+        start_tag(list);
+        void'(send_frame(7, 10, list.element_start[3] + 5, 64));
+        tags.push_back(10);
+        list = make_list(11, 1, 1'b1, random_lengths(6, 100, 600), 0, 50);
+        model.chain_before(list, 2, 5);
+        start_tag(list);
+        void'(send_request(1, 11, 0, list.total_length));
+        tags.push_back(11);
+        list = make_list(12, 0, 1'b0, random_lengths(6, 100, 600), 0, 50);
+        model.chain_before(list, 2, 4);
+        start_tag(list);
+        stage_frames(0, 12, 0, list.total_length, 0, 0);
+        send_staged_frames(0, '{12});
+        tags.push_back(12);
+        close_phase(tags, 40000, "bad elements");
+
+        // Walks beyond the last element, and an inbound element that ends at 2^40
+        tags.delete();
+        list = single_element_list(7, 6, 1'b0, 900, 0);
+        list.element_address[0] = 64'h100_0000_0000 - 64'd900;
+        start_tag(list);
+        void'(send_frame(6, 7, 0, 900));
+        tags.push_back(7);
+        list = make_list(13, 2, 1'b0, random_lengths(3, 200, 900), 10, 50);
+        start_tag(list);
+        void'(send_frame(2, 13, list.total_length + 100, 64));
+        void'(send_frame(2, 13, list.total_length - 20, 60));
+        void'(send_frame(2, 13, 0, 100));
+        tags.push_back(13);
+        list = make_list(14, 3, 1'b1, random_lengths(3, 200, 900), 10, 50);
+        start_tag(list);
+        void'(send_request(3, 14, 10, list.total_length + 500));
+        void'(send_request(3, 14, list.total_length + 8, 100));
+        tags.push_back(14);
+
+        // Frame and request lengths
+        list = make_list(15, 4, 1'b0, random_lengths(3, 1000, 2000), 0, 50);
+        start_tag(list);
+        void'(send_frame(4, 15, 0, 0));
+        void'(send_frame(4, 15, 0, 1025));
+        void'(send_frame(4, 15, 0, 2047));
+        frame = model.make_frame(4, 15, 64, 64);
+        frame.beats       = 4;
+        frame.gap_percent = 0;
+        model.inbound_frame(frame);
+        rx_queue[4].push_back(frame);
+        rx_busy[4] = 1'b1;
+        frame = model.make_frame(4, 15, 200, 20);
+        frame.beats       = 6;
+        frame.gap_percent = 0;
+        model.inbound_frame(frame);
+        rx_queue[4].push_back(frame);
+        rx_busy[4] = 1'b1;
+        void'(send_frame(4, 15, 300, 1024));
+        tags.push_back(15);
+        list = make_list(16, 5, 1'b1, random_lengths(2, 100, 500), 0, 50);
+        start_tag(list);
+        void'(send_request(5, 16, 0, 0));
+        void'(send_request(5, 16, 0, list.total_length));
+        tags.push_back(16);
+
+        // Traffic that the tag state refuses
+        list = make_list(17, 6, 1'b0, random_lengths(2, 100, 500), 0, 50);
+        start_tag(list);
+        void'(send_frame(6, 200, 0, 64));
+        void'(send_frame(7, 17, 0, 64));
+        void'(send_request(6, 17, 0, 64));
+        void'(send_request(7, 201, 0, 64));
+        void'(send_frame(6, 17, 0, 64));
+        tags.push_back(17);
+
+        // Element end offsets at and past 2^32
+        list = make_list(20, 2, 1'b0, '{32'hFFFF_F000, 32'h1001}, 0, 0);
+        start_tag(list);
+        void'(send_frame(2, 20, 32'hFFFF_EF00, 64));
+        void'(send_frame(2, 20, 32'hFFFF_F100, 64));
+        tags.push_back(20);
+        list = make_list(21, 3, 1'b1, '{32'hFFFF_F000, 32'h1000}, 0, 0);
+        start_tag(list);
+        void'(send_request(3, 21, 32'hFFFF_F800, 32'h800));
+        tags.push_back(21);
+
+        // Bad first elements given through the registers
+        list = single_element_list(18, 0, 1'b0, 100, 0);
+        list.element_length[0] = 0;
+        list.placeable_end     = 0;
+        list.end_cause         = CAUSE_BAD_ELEMENT;
+        start_tag(list);
+        void'(send_frame(0, 18, 0, 50));
+        tags.push_back(18);
+        list = single_element_list(19, 1, 1'b1, 100, 0);
+        list.element_address[0] = 64'h0FF_FFFF_FF00;
+        list.element_length[0]  = 512;
+        list.placeable_end      = 0;
+        list.end_cause          = CAUSE_BAD_ELEMENT;
+        start_tag(list);
+        void'(send_request(1, 19, 0, 100));
+        tags.push_back(19);
+        close_phase(tags, 40000, "offsets, lengths and tag state");
+    endtask
+
+    // =========================================================================
+    // Background traffic for the reset and test runs
+    // =========================================================================
+
+    // Inbound on even drive ports and outbound on odd ones, one tag each.
+    // Each port's traffic starts as soon as its tag has started.
+    task automatic start_traffic(int base_tag, int elements, ref int tags[$]);
+        sgdma_scatter_list list;
+        for (int port = 0; port < PORTS; port++) begin
+            list = make_list(base_tag + port, port, port % 2 == 1,
+                             random_lengths(elements, 64, 3000), 25, 70);
+            start_tag(list);
+            tags.push_back(list.tag);
+            if (list.outbound) begin
+                stage_requests(port, list.tag, 0, list.total_length, 100, 3000);
+                send_staged_requests(port, '{list.tag});
+            end else begin
+                stage_frames(port, list.tag, 0, list.total_length, 30, 10);
+                send_staged_frames(port, '{list.tag});
+            end
+        end
+    endtask
+
+    task automatic stop_poller();
+        poller_on = 1'b0;
+        while (poller_active || u_register_host.busy) begin
+            wait_cycles(1);
+        end
+    endtask
+
+    // =========================================================================
+    // Core reset run
+    // =========================================================================
+
+    task automatic run_reset_core();
+        int        tags[$];
+        bit [31:0] value;
+        bit        completed;
+        realtime   release_time;
+        realtime   answer_time;
+
+        axi_random(75, 12);
+        links(10, 2, 80);
+        poller_on = 1'b1;
+        register_write(REG_CTRL, 32'h3);
+        start_traffic(0, 4, tags);
+        wait_cycles(600);
+
+        // Reset in mid-traffic with a register read in flight
+        stop_poller();
+        fork
+            begin
+                u_register_host.access(1'b0, REG_ID, 32'h0, value, completed);
+                answer_time = $realtime;
+            end
+            begin
+                @(posedge rp_req);
+                repeat (3) @(posedge reg_clk);
+                assert_core_reset();
+                wait_cycles(40);
+                at_drive_point();
+                rst_n        = 1'b1;
+                release_time = $realtime;
+                void'(send_frame(0, 0, 0, 64, 0));
+                void'(send_request(1, 1, 0, 64));
+            end
+        join
+        if (!completed || answer_time < release_time) begin
+            fail("register read in flight across the core reset answered during the reset");
+        end
+        if (value !== 32'h0) begin
+            fail($sformatf("register read in flight across the core reset returned %h, expected 0", value));
+        end
+        register_expect(REG_CTRL, 32'h0, "CTRL after core reset");
+        for (int port = 0; port < PORTS; port++) begin
+            register_expect(REG_TAG_BASE + 12'(4 * port), 32'h0, "TAG_STATE after core reset");
+        end
+        wait_traffic(5000, "first access after core reset");
+        wait_cycles(200);
+        poll_logs();
+        model.check_errors_seen("first access after core reset");
+
+        // Second reset with a register write in flight
+        poller_on = 1'b1;
+        tags.delete();
+        start_traffic(32, 4, tags);
+        wait_cycles(600);
+        stop_poller();
+        fork
+            begin
+                u_register_host.access(1'b1, REG_CTRL, 32'h3, value, completed);
+                answer_time = $realtime;
+            end
+            begin
+                @(posedge rp_req);
+                repeat (3) @(posedge reg_clk);
+                assert_core_reset();
+                wait_cycles(30);
+                at_drive_point();
+                rst_n        = 1'b1;
+                release_time = $realtime;
+                void'(send_request(3, 35, 0, 64));
+            end
+        join
+        if (!completed || answer_time < release_time) begin
+            fail("register write in flight across the core reset answered during the reset");
+        end
+        register_expect(REG_CTRL, 32'h0, "CTRL written during core reset");
+        register_expect(REG_ID, ID_VALUE, "ID after core reset");
+
+        // Accesses raised while the core is in reset wait and are served
+        assert_core_reset();
+        fork
+            begin
+                u_register_host.access(1'b1, REG_CTRL, 32'h2, value, completed);
+                u_register_host.access(1'b0, REG_ID, 32'h0, value, completed);
+                answer_time = $realtime;
+            end
+            begin
+                wait_cycles(60);
+                at_drive_point();
+                rst_n        = 1'b1;
+                release_time = $realtime;
+            end
+        join
+        if (!completed || answer_time < release_time || value !== ID_VALUE) begin
+            fail($sformatf("register read raised during core reset returned %h", value));
+        end
+        register_expect(REG_CTRL, 32'h2, "CTRL written while raised during core reset");
+        wait_traffic(5000, "first access after core reset");
+        wait_cycles(200);
+        poll_logs();
+        model.check_errors_seen("second core reset");
+
+        // Normal traffic afterwards
+        poller_on = 1'b1;
+        tags.delete();
+        start_traffic(64, 3, tags);
+        close_phase(tags, 60000, "traffic after core resets");
+    endtask
+
+    // =========================================================================
+    // Register port and TAP reset run
+    // =========================================================================
+
+    task automatic run_reset_port();
+        int          tags[$];
+        bit [31:0]   value;
+        bit [31:0]   irq_status;
+        bit          completed;
+        logic [3:0]  instruction;
+        logic [63:0] captured;
+
+        axi_random(75, 12);
+        links(10, 2, 80);
+        poller_on = 1'b1;
+        start_traffic(0, 8, tags);
+        wait_cycles(800);
+
+        // Reset after the core has performed a write, before the host saw rp_ack
+        stop_poller();
+        fork
+            u_register_host.access(1'b1, REG_CTRL, 32'h1, value, completed);
+            begin
+                @(posedge rp_ack);
+                #3;
+                reg_rst_n = 1'b0;
+            end
+        join
+        repeat (8) @(posedge reg_clk);
+        #7.3;
+        reg_rst_n = 1'b1;
+        u_register_host.access(1'b0, REG_ID, 32'h0, value, completed);
+        if (!completed || value !== ID_VALUE) begin
+            fail($sformatf("first register read after reg_rst_n returned %h", value));
+        end
+        register_expect(REG_CTRL, 32'h1, "CTRL written before reg_rst_n");
+
+        // Reset with the write still in flight
+        fork
+            u_register_host.access(1'b1, REG_CTRL, 32'h2, value, completed);
+            begin
+                @(posedge rp_req);
+                @(posedge reg_clk);
+                #4;
+                reg_rst_n = 1'b0;
+            end
+        join
+        repeat (6) @(posedge reg_clk);
+        #11.1;
+        reg_rst_n = 1'b1;
+        register_read(REG_CTRL, value);
+        if (value !== 32'h1 && value !== 32'h2) begin
+            fail($sformatf("CTRL reads %h after a write cut by reg_rst_n", value));
+        end
+
+        // rp_irq shows the core's status again after the reset
+        register_write(REG_CTRL, 32'h3);
+        register_write(REG_COMMAND, command_word(250, 0, 1'b0, 1'b0, COMMAND_END));
+        model.expect_error(CAUSE_TAG_STATE, ANY_PORT, 250, 1'b1);
+        repeat (10) @(posedge reg_clk);
+        if (rp_irq !== 1'b1) begin
+            fail("rp_irq low with an enabled error status");
+        end
+        @(posedge reg_clk);
+        #4;
+        reg_rst_n = 1'b0;
+        repeat (5) @(posedge reg_clk);
+        #6.2;
+        reg_rst_n = 1'b1;
+        repeat (12) @(posedge reg_clk);
+        register_read(REG_IRQ_STATUS, irq_status);
+        if (rp_irq !== (irq_status[1] || irq_status[0])) begin
+            fail($sformatf("rp_irq %b after reg_rst_n with IRQ_STATUS %h and CTRL 3", rp_irq, irq_status));
+        end
+        register_write(REG_IRQ_STATUS, 32'h3);
+        poller_on = 1'b1;
+
+        // TAP reset in the middle of a scan
+        fork
+            u_tap.shift_dr(64'h0, 32, captured);
+            begin
+                repeat (12) @(posedge tck);
+                #7;
+                trst_n = 1'b0;
+            end
+        join
+        #13.3;
+        trst_n = 1'b1;
+        repeat (2) @(posedge tck);
+        u_tap.shift_dr(64'h0, 32, captured);
+        if (captured[31:0] !== IDCODE_VALUE) begin
+            fail($sformatf("scan from the third tck edge after trst_n reads %h, expected IDCODE",
+                           captured[31:0]));
+        end
+        u_tap.shift_ir(4'b0001, instruction);
+        if (instruction !== 4'b0001) begin
+            fail($sformatf("instruction register captured %b", instruction));
+        end
+
+        // Traffic went on through both resets
+        close_phase(tags, 60000, "traffic through register port and TAP resets");
+    endtask
+
+    // =========================================================================
+    // Register run
+    // =========================================================================
+
+    function automatic bit [31:0] tag_state_word(bit valid, bit ending, bit aborting, int generation,
+                                                 int port, bit outbound);
+        bit [31:0] word;
+        word        = '0;
+        word[0]     = valid;
+        word[1]     = ending;
+        word[2]     = aborting;
+        word[9:8]   = 2'(generation);
+        word[14:12] = 3'(port);
+        word[15]    = outbound;
+        return word;
+    endfunction
+
+    task automatic register_expect_masked(bit [11:0] address, bit [31:0] expected, bit [31:0] mask,
+                                          string what);
+        bit [31:0] value;
+        register_read(address, value);
+        if ((value & mask) !== (expected & mask)) begin
+            fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value,
+                           expected, mask));
+        end
+    endtask
+
+    task automatic expect_error_entry(int cause, int port, int tag, string what);
+        bit [31:0] value;
+        register_read(REG_ERR_LOG, value);
+        if (value !== {1'b1, 11'h0, 4'(cause), 1'b0, 3'(port), 4'h0, 8'(tag)}) begin
+            fail($sformatf("%s: ERR_LOG reads %h, expected %s port %0d tag %0d", what, value,
+                           cause_name(cause), port, tag));
+        end
+    endtask
+
+    task automatic run_registers();
+        sgdma_scatter_list list;
+        sgdma_scatter_list held_lists[$];
+        bit [31:0]         value;
+        bit [31:0]         state;
+        int                generation;
+        bit                completed;
+        bit                command_done;
+        int                tags[$];
+        bit [11:0]         unlisted[$];
+
+        axi_random(90, 4);
+        links(0, 0, 100);
+
+        // Reset values and read-only registers
+        register_expect(REG_ID, ID_VALUE, "ID");
+        register_expect(12'h003, ID_VALUE, "ID with address bits 1:0 set");
+        register_expect(REG_CTRL, 32'h0, "CTRL reset");
+        register_expect(REG_STATUS, 32'h0, "STATUS reset");
+        register_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS reset");
+        register_expect(REG_ERR_LOG, 32'h0, "ERR_LOG empty");
+        register_expect(REG_DONE_LOG, 32'h0, "DONE_LOG empty");
+        register_write(REG_ID, 32'hFFFF_FFFF);
+        register_write(REG_STATUS, 32'hFFFF_FFFF);
+        register_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+        register_write(REG_ERR_LOG, 32'hFFFF_FFFF);
+        register_write(REG_DONE_LOG, 32'hFFFF_FFFF);
+        register_expect(REG_ID, ID_VALUE, "ID after a write");
+        register_expect(REG_STATUS, 32'h0, "STATUS after a write");
+        register_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after writing ones");
+        register_expect(REG_ERR_LOG, 32'h0, "ERR_LOG after a write");
+        register_expect(REG_DONE_LOG, 32'h0, "DONE_LOG after a write");
+
+        // Read-write registers and their widths
+        register_write(REG_CTRL, 32'hFFFF_FFFF);
+        register_expect(REG_CTRL, 32'h3, "CTRL reserved bits");
+        register_write(REG_CTRL, 32'h2);
+        register_expect(REG_CTRL, 32'h2, "CTRL");
+        register_write(REG_CTRL, 32'h0);
+        register_write(REG_ELEM_ADDR_L, 32'hA5C3_5A3C);
+        register_write(REG_ELEM_ADDR_H, 32'hFFFF_FFFF);
+        register_write(REG_ELEM_LEN, 32'h8765_4321);
+        register_write(REG_NEXT_L, 32'h1234_5678);
+        register_write(REG_NEXT_H, 32'h5A5A_5AC3);
+        register_expect(REG_ELEM_ADDR_L, 32'hA5C3_5A3C, "ELEM_ADDR_L");
+        register_expect(REG_ELEM_ADDR_H, 32'h0000_00FF, "ELEM_ADDR_H");
+        register_expect(REG_ELEM_LEN, 32'h8765_4321, "ELEM_LEN");
+        register_expect(REG_NEXT_L, 32'h1234_5678, "NEXT_L");
+        register_expect(REG_NEXT_H, 32'h0000_00C3, "NEXT_H");
+        register_expect(REG_COMMAND, 32'h0, "COMMAND reads 0");
+        staging_known = '{default: 1'b0};
+
+        // Unlisted addresses
+        unlisted = '{12'h018, 12'h038, 12'h3FC, 12'h800};
+        foreach (unlisted[i]) begin
+            register_write(unlisted[i], 32'hFFFF_FFFF);
+            register_expect(unlisted[i], 32'h0, "unlisted address");
+        end
+        register_expect(REG_CTRL, 32'h0, "CTRL after unlisted writes");
+        register_expect(REG_ELEM_LEN, 32'h8765_4321, "ELEM_LEN after unlisted writes");
+        for (int tag = 0; tag < TAGS; tag += 85) begin
+            register_write(REG_TAG_BASE + 12'(4 * tag), 32'hFFFF_FFFF);
+            register_expect(REG_TAG_BASE + 12'(4 * tag), 32'h0, "TAG_STATE reset");
+        end
+
+        // Start, refusal, end, start again, abort
+        register_read(REG_TAG_BASE + 12'(4 * 5), state);
+        generation = state[9:8];
+        list = make_list(5, 3, 1'b1, random_lengths(2, 100, 300), 0, 0);
+        start_tag(list);
+        generation = (generation + 1) % 4;
+        register_expect(REG_TAG_BASE + 12'(4 * 5), tag_state_word(1, 0, 0, generation, 3, 1), "TAG_STATE after start");
+        register_write(REG_COMMAND, command_word(5, 6, 1'b0, 1'b0, COMMAND_START));
+        register_expect(REG_TAG_BASE + 12'(4 * 5), tag_state_word(1, 0, 0, generation, 3, 1), "TAG_STATE after a refused start");
+        register_expect(REG_STATUS, 32'h1, "STATUS with an error logged");
+        register_expect(REG_IRQ_STATUS, 32'h2, "IRQ_STATUS with an error logged");
+        if (rp_irq !== 1'b0) begin
+            fail("rp_irq high with CTRL 0");
+        end
+        register_write(REG_CTRL, 32'h2);
+        repeat (6) @(posedge reg_clk);
+        if (rp_irq !== 1'b1) begin
+            fail("rp_irq low with the error interrupt enabled");
+        end
+        register_write(REG_CTRL, 32'h1);
+        repeat (6) @(posedge reg_clk);
+        if (rp_irq !== 1'b0) begin
+            fail("rp_irq high with only the completion interrupt enabled");
+        end
+        register_write(REG_IRQ_STATUS, 32'h1);
+        register_expect(REG_IRQ_STATUS, 32'h2, "IRQ_STATUS after clearing the other bit");
+        register_write(REG_IRQ_STATUS, 32'h2);
+        register_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing");
+        expect_error_entry(CAUSE_TAG_STATE, 6, 5, "refused start");
+        register_expect(REG_ERR_LOG, 32'h0, "ERR_LOG after its entry was read");
+        register_expect(REG_STATUS, 32'h0, "STATUS after the error log was read");
+
+        register_write(REG_COMMAND, command_word(9, 0, 1'b0, 1'b0, COMMAND_END));
+        register_write(REG_COMMAND, command_word(9, 0, 1'b0, 1'b0, COMMAND_ABORT));
+        expect_error_entry(CAUSE_TAG_STATE, 0, 9, "end of a tag that is not valid");
+        expect_error_entry(CAUSE_TAG_STATE, 0, 9, "abort of a tag that is not valid");
+        register_write(REG_IRQ_STATUS, 32'h2);
+
+        end_tag(5);
+        register_read(REG_TAG_BASE + 12'(4 * 5), state);
+        if (state !== tag_state_word(1, 1, 0, generation, 3, 1) && state !== 32'h0
+            && state !== tag_state_word(0, 0, 0, generation, 0, 0)) begin
+            fail($sformatf("TAG_STATE after end reads %h", state));
+        end
+        wait_dones(5000, "end of an idle tag");
+        register_read(REG_TAG_BASE + 12'(4 * 5), state);
+        if (state[2:0] != 3'b000) begin
+            fail($sformatf("TAG_STATE after completion reads %h", state));
+        end
+        register_expect(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS after a completion");
+        if (rp_irq !== 1'b1) begin
+            fail("rp_irq low with a completion and its interrupt enabled");
+        end
+        register_write(REG_IRQ_STATUS, 32'h1);
+        repeat (6) @(posedge reg_clk);
+        if (rp_irq !== 1'b0) begin
+            fail("rp_irq high after the completion was cleared");
+        end
+
+        list = make_list(5, 2, 1'b0, random_lengths(2, 100, 300), 0, 0);
+        start_tag(list);
+        generation = (generation + 1) % 4;
+        register_expect(REG_TAG_BASE + 12'(4 * 5), tag_state_word(1, 0, 0, generation, 2, 0), "TAG_STATE after restart");
+        abort_tag(5);
+        wait_dones(5000, "abort of an idle tag");
+        register_write(REG_IRQ_STATUS, 32'h3);
+
+        // End, then abort, with a frame held in the port
+        axi_config.hold_aw = 1'b1;
+        list = make_list(6, 2, 1'b0, random_lengths(1, 200, 200), 0, 0);
+        start_tag(list);
+        generation = 0;
+        register_read(REG_TAG_BASE + 12'(4 * 6), state);
+        generation = state[9:8];
+        void'(send_frame(2, 6, 0, 200));
+        wait_traffic(5000, "frame before end");
+        register_write(REG_COMMAND, command_word(6, 2, 1'b0, 1'b0, COMMAND_END));
+        register_expect(REG_TAG_BASE + 12'(4 * 6), tag_state_word(1, 1, 0, generation, 2, 0), "TAG_STATE while ending");
+        register_write(REG_COMMAND, command_word(6, 2, 1'b0, 1'b0, COMMAND_END));
+        register_write(REG_COMMAND, command_word(6, 2, 1'b0, 1'b0, COMMAND_START));
+        expect_error_entry(CAUSE_TAG_STATE, 2, 6, "second end");
+        expect_error_entry(CAUSE_TAG_STATE, 2, 6, "start of an ending tag");
+        register_write(REG_COMMAND, command_word(6, 2, 1'b0, 1'b0, COMMAND_ABORT));
+        register_expect(REG_TAG_BASE + 12'(4 * 6), tag_state_word(1, 1, 1, generation, 2, 0), "TAG_STATE while ending and aborting");
+        register_write(REG_COMMAND, command_word(6, 2, 1'b0, 1'b0, COMMAND_ABORT));
+        expect_error_entry(CAUSE_TAG_STATE, 2, 6, "second abort");
+        register_expect_masked(REG_STATUS, 32'h0, 32'h7, "STATUS with one end pending");
+        model.tag_aborted(6);
+        model.done_expected.delete();
+        axi_config.hold_aw = 1'b0;
+        begin
+            longint start;
+            int     entries;
+            start   = longint'(cycle);
+            entries = 0;
+            while (longint'(cycle) - start < 1500) begin
+                register_read(REG_DONE_LOG, value);
+                if (value[31]) begin
+                    entries++;
+                    if (value[7:0] != 8'd6) begin
+                        fail($sformatf("DONE_LOG reads %h, expected tag 6", value));
+                    end
+                end
+                wait_cycles(100);
+            end
+            if (entries < 1 || entries > 2) begin
+                fail($sformatf("end then abort of tag 6 gave %0d done log entries", entries));
+            end
+            $display("%t end then abort gave %0d done log entries", $realtime, entries);
+        end
+        register_expect_masked(REG_TAG_BASE + 12'(4 * 6), 32'h0, 32'h7, "TAG_STATE after end and abort");
+        register_write(REG_IRQ_STATUS, 32'h3);
+
+        // With sixteen ends outstanding, counting unread done log entries, a
+        // further end is refused and logged while a start is taken
+        axi_config.hold_aw = 1'b1;
+        tags.delete();
+        for (int port = 0; port < PORTS; port++) begin
+            for (int slot = 0; slot < 2; slot++) begin
+                list = make_list(32 + 2 * port + slot, port, 1'b0, random_lengths(1, 64, 64), 0, 0);
+                start_tag(list);
+                void'(send_frame(port, list.tag, 0, 64));
+                tags.push_back(list.tag);
+            end
+        end
+        list = make_list(99, 3, 1'b0, random_lengths(1, 64, 64), 0, 0);
+        start_tag(list);
+        wait_cycles(300);
+        for (int slot = 0; slot < 2; slot++) begin
+            for (int port = 0; port < PORTS; port++) begin
+                end_tag(tags[2 * port + slot]);
+            end
+        end
+        register_expect_masked(REG_STATUS, 32'h8, 32'h8, "STATUS with sixteen ends outstanding");
+        register_write(REG_COMMAND, command_word(99, 3, 1'b0, 1'b0, COMMAND_END));
+        expect_error_entry(CAUSE_TAG_STATE, 3, 99, "seventeenth end");
+        register_expect_masked(REG_TAG_BASE + 12'(4 * 99), 32'h1, 32'h7, "TAG_STATE after a refused end");
+        list = make_list(100, 0, 1'b0, random_lengths(1, 64, 64), 0, 0);
+        start_tag(list);
+        register_expect_masked(REG_TAG_BASE + 12'(4 * 100), 32'h1, 32'h7, "TAG_STATE of a start with sixteen ends outstanding");
+        axi_config.hold_aw = 1'b0;
+
+        // The completed ends still count while their entries are unread
+        foreach (tags[i]) begin
+            state = 32'h1;
+            for (int poll = 0; poll < 100 && state[0]; poll++) begin
+                register_read(REG_TAG_BASE + 12'(4 * tags[i]), state);
+            end
+        end
+        register_expect_masked(REG_STATUS, 32'hA, 32'hA, "STATUS with sixteen unread done entries");
+        register_write(REG_COMMAND, command_word(99, 3, 1'b0, 1'b0, COMMAND_ABORT));
+        expect_error_entry(CAUSE_TAG_STATE, 3, 99, "abort with sixteen unread done entries");
+        register_read(REG_DONE_LOG, value);
+        model.done_entry(value);
+        register_expect_masked(REG_STATUS, 32'h2, 32'hA, "STATUS with fifteen unread done entries");
+        wait_dones(5000, "sixteen ends");
+        register_write(REG_IRQ_STATUS, 32'h3);
+        tags = '{99, 100};
+        close_phase(tags, 5000, "commands after sixteen ends");
+
+        // Error log overflow
+        for (int tag = 200; tag < 217; tag++) begin
+            register_write(REG_COMMAND, command_word(tag, 0, 1'b0, 1'b0, COMMAND_END));
+        end
+        register_read(REG_STATUS, value);
+        if (value[2:0] != 3'b101) begin
+            fail($sformatf("STATUS %h after seventeen errors, expected log full and overflowed", value));
+        end
+        for (int tag = 200; tag < 216; tag++) begin
+            expect_error_entry(CAUSE_TAG_STATE, 0, tag, "error log in order");
+        end
+        register_expect(REG_ERR_LOG, 32'h0, "ERR_LOG after sixteen reads");
+        register_expect(REG_STATUS, 32'h0, "STATUS after the error log was read empty");
+        register_write(REG_IRQ_STATUS, 32'h3);
+
+        // Four ends outstanding on the two ports of one slice
+        axi_config.hold_aw = 1'b1;
+        tags.delete();
+        for (int tag = 120; tag < 124; tag++) begin
+            list = make_list(tag, (tag - 120) / 2, 1'b0, random_lengths(1, 64, 64), 0, 0);
+            start_tag(list);
+            void'(send_frame(list.port, tag, 0, 64));
+            tags.push_back(tag);
+        end
+        wait_cycles(300);
+        command_done = 1'b0;
+        fork
+            begin
+                foreach (tags[i]) begin
+                    end_tag(tags[i]);
+                end
+                command_done = 1'b1;
+            end
+            begin
+                wait_cycles(2000);
+                if (!command_done) begin
+                    fail("four ends on the ports of one slice: a COMMAND write waits with four ends outstanding");
+                end
+                axi_config.hold_aw = 1'b0;
+            end
+        join
+        wait_dones(20000, "four ends on one slice");
+        register_write(REG_IRQ_STATUS, 32'h3);
+    endtask
+
+    // =========================================================================
+    // TAP and MBIST run
+    // =========================================================================
+
+    localparam logic [3:0] IR_IDCODE = 4'b0001;
+    localparam logic [3:0] IR_MBIST  = 4'b1000;
+    localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+    task automatic mbist_start();
+        logic [3:0]  instruction;
+        logic [63:0] captured;
+        u_tap.shift_ir(IR_MBIST, instruction);
+        u_tap.shift_dr(64'h1, 12, captured);
+    endtask
+
+    task automatic mbist_wait_hold(string what);
+        logic [63:0] captured;
+        longint      start;
+        start = longint'(cycle);
+        forever begin
+            u_tap.shift_dr(64'h1, 12, captured);
+            if (captured[11] === 1'b1) begin
+                break;
+            end
+            if (longint'(cycle) - start > 20000) begin
+                fail($sformatf("%s: MBIST hold never reported", what));
+                break;
+            end
+        end
+        hold_expected = 1'b1;
+    endtask
+
+    task automatic mbist_wait_done(string what);
+        logic [63:0] captured;
+        longint      start;
+        start = longint'(cycle);
+        forever begin
+            u_tap.shift_dr(64'h1, 12, captured);
+            if (captured[5:1] === 5'b11111) begin
+                break;
+            end
+            if (longint'(cycle) - start > 100000) begin
+                fail($sformatf("%s: MBIST done bits %b after %0d cycles", what, captured[5:1],
+                               longint'(cycle) - start));
+                break;
+            end
+        end
+        if (captured[10:6] !== 5'b00000 || captured[11] !== 1'b1) begin
+            fail($sformatf("%s: MBIST register %b: failures or hold dropped", what, captured[11:0]));
+        end
+        $display("%t %s: MBIST done after %0d cycles, register %b", $realtime, what,
+                 longint'(cycle) - start, captured[11:0]);
+    endtask
+
+    task automatic mbist_check_released(string what);
+        logic [63:0] captured;
+        longint      start;
+        bit [31:0]   value;
+        start = longint'(cycle);
+        forever begin
+            u_tap.shift_dr(64'h0, 12, captured);
+            if (captured[11:1] === 11'h0) begin
+                break;
+            end
+            if (longint'(cycle) - start > 3000) begin
+                fail($sformatf("%s: MBIST register %b after start was cleared", what, captured[11:0]));
+                break;
+            end
+        end
+        register_read(REG_STATUS, value);
+        if (value[4] !== 1'b0) begin
+            fail($sformatf("%s: STATUS %h shows the MBIST hold after release", what, value));
+        end
+    endtask
+
+    task automatic run_mbist();
+        logic [3:0]  instruction;
+        logic [63:0] captured;
+        bit [31:0]   value;
+        bit          command_done;
+        int          tags[$];
+        longint      start;
+
+        axi_random(80, 8);
+        links(5, 2, 90);
+
+        // TAP instructions
+        u_tap.shift_dr(64'h0, 32, captured);
+        if (captured[31:0] !== IDCODE_VALUE) begin
+            fail($sformatf("IDCODE after trst_n reads %h", captured[31:0]));
+        end
+        u_tap.shift_ir(IR_BYPASS, instruction);
+        if (instruction !== 4'b0001) begin
+            fail($sformatf("instruction register captured %b, expected 0001", instruction));
+        end
+        u_tap.shift_dr(64'hC35A_96E1, 33, captured);
+        if (captured[0] !== 1'b0 || captured[32:1] !== 32'hC35A_96E1) begin
+            fail($sformatf("BYPASS shifted %h", captured[32:0]));
+        end
+        u_tap.shift_ir(4'b0110, instruction);
+        u_tap.shift_dr(64'h0000_0005, 9, captured);
+        if (captured[8:0] !== 9'b0_0000_1010) begin
+            fail($sformatf("unused instruction shifted %b, expected BYPASS", captured[8:0]));
+        end
+        u_tap.shift_ir(IR_IDCODE, instruction);
+        u_tap.shift_dr(64'h0, 32, captured);
+        if (captured[31:0] !== IDCODE_VALUE) begin
+            fail($sformatf("IDCODE instruction reads %h", captured[31:0]));
+        end
+        u_tap.shift_ir(IR_MBIST, instruction);
+        u_tap.shift_dr(64'h0, 12, captured);
+        if (captured[11:0] !== 12'h0) begin
+            fail($sformatf("MBIST register %b before any test", captured[11:0]));
+        end
+        u_tap.test_logic_reset();
+        u_tap.shift_dr(64'h0, 32, captured);
+        if (captured[31:0] !== IDCODE_VALUE) begin
+            fail($sformatf("IDCODE after Test-Logic-Reset reads %h", captured[31:0]));
+        end
+
+        // MBIST started in mid-traffic. The core is reset before start is
+        // cleared, so that no held frame resumes on the invalid contexts.
+        poller_on = 1'b1;
+        start_traffic(16, 10, tags);
+        wait_cycles(300);
+        stop_poller();
+        mbist_start();
+        mbist_wait_hold("traffic");
+        register_read(REG_STATUS, value);
+        if (value[4] !== 1'b1) begin
+            fail($sformatf("STATUS %h does not show the MBIST hold", value));
+        end
+        mbist_wait_done("traffic");
+        assert_core_reset();
+        hold_expected = 1'b0;
+        u_tap.shift_dr(64'h0, 12, captured);
+        at_drive_point();
+        rst_n = 1'b1;
+        wait_cycles(20);
+        mbist_check_released("traffic");
+
+        poller_on = 1'b1;
+        tags.delete();
+        start_traffic(32, 3, tags);
+        close_phase(tags, 60000, "traffic after MBIST");
+
+        // A command waits during the hold, and clearing start releases the
+        // hold before the test is done
+        stop_poller();
+        mbist_start();
+        mbist_wait_hold("cleared start");
+        command_done = 1'b0;
+        fork
+            begin
+                register_write(REG_COMMAND, command_word(77, 2, 1'b0, 1'b1, COMMAND_START));
+                command_done = 1'b1;
+            end
+            begin
+                wait_cycles(300);
+                if (command_done) begin
+                    fail("COMMAND write acknowledged during the MBIST hold");
+                end
+                u_tap.shift_dr(64'h0, 12, captured);
+                hold_expected = 1'b0;
+            end
+        join
+        mbist_check_released("cleared start");
+        core_reset(10);
+
+        // trst_n releases the hold
+        mbist_start();
+        mbist_wait_hold("trst_n");
+        wait_cycles(100);
+        hold_expected = 1'b0;
+        @(posedge tck);
+        #9;
+        trst_n = 1'b0;
+        repeat (3) @(posedge tck);
+        #5;
+        trst_n = 1'b1;
+        start = longint'(cycle);
+        forever begin
+            register_read(REG_STATUS, value);
+            if (value[4] === 1'b0) begin
+                break;
+            end
+            if (longint'(cycle) - start > 3000) begin
+                fail("MBIST hold still active after trst_n");
+                break;
+            end
+        end
+        core_reset(10);
+        wait_cycles(10);
+        poller_on = 1'b1;
+        tags.delete();
+        start_traffic(48, 2, tags);
+        close_phase(tags, 60000, "traffic after trst_n ended MBIST");
+    endtask
+
+    // =========================================================================
+    // Rate and latency of one slice
+    // =========================================================================
+
+    task automatic run_throughput();
+        sgdma_scatter_list list;
+        sgdma_frame        frames[$];
+        sgdma_frame        frame;
+        sgdma_transfer     transfer;
+        longint            latency;
+        longint            worst;
+        longint            first_edge;
+        longint            last_edge;
+        bit [39:0]         address;
+        real               inbound_rate;
+        real               outbound_rate;
+        int                skip;
+        int                count;
+
+        axi_full_rate();
+        links(0, 0, 100);
+        skip  = 4;
+        count = 16;
+
+        // A new tag for every frame. Inbound elements start 8 bytes before a
+        // 64-byte block, so that the first burst moves as soon as one beat is in.
+        for (int k = 0; k < 4 + skip + count + 1; k++) begin
+            list = single_element_list(k, 0, 1'b0, 1024, 56);
+            start_tag(list);
+            list = single_element_list(128 + k, 1, 1'b1, 1024, 0);
+            start_tag(list);
+        end
+
+        // Header latency, one frame or request at a time
+        worst = 0;
+        for (int k = 0; k < 4; k++) begin
+            frame = send_frame(0, k, 0, 1024, 0);
+            wait_traffic(3000, "inbound latency");
+            wait_cycles(20);
+            address = model.tag_list[k].element_address[0][39:0];
+            latency = aw_first_edge.exists(address) ? aw_first_edge[address] - frame.header_edge : 9999;
+            $display("%t inbound header latency %0d cycles", $realtime, latency);
+            worst = (latency > worst) ? latency : worst;
+            transfer = send_request(1, 128 + k, 0, 1024);
+            wait_traffic(3000, "outbound latency");
+            wait_cycles(20);
+            address = model.tag_list[128 + k].element_address[0][39:0];
+            latency = ar_first_edge.exists(address) ? ar_first_edge[address] - transfer.accept_edge : 9999;
+            $display("%t outbound header latency %0d cycles", $realtime, latency);
+            worst = (latency > worst) ? latency : worst;
+        end
+
+        // Both directions at once, rate over the frames after the first few
+        for (int k = 4; k < 4 + skip + count + 1; k++) begin
+            frames.push_back(send_frame(0, k, 0, 1024, 0));
+            void'(send_request(1, 128 + k, 0, 1024));
+        end
+        wait_traffic(20000, "rate");
+        first_edge   = frames[skip].header_edge;
+        last_edge    = frames[skip + count].header_edge;
+        inbound_rate = 100.0 * real'(count * 1024) / (8.0 * real'(last_edge - first_edge));
+        if (tx_frame_edges[1].size() >= 4 + skip + count + 1) begin
+            first_edge    = tx_frame_edges[1][4 + skip];
+            last_edge     = tx_frame_edges[1][4 + skip + count];
+            outbound_rate = 100.0 * real'(count * 1024) / (8.0 * real'(last_edge - first_edge));
+        end else begin
+            fail($sformatf("%0d outbound frames of %0d", tx_frame_edges[1].size(), 4 + skip + count + 1));
+            outbound_rate = 0.0;
+        end
+        wait_written(5000, "rate");
+        poll_logs();
+        model.check_errors_seen("rate");
+
+        $display("FIGURE inbound_rate_pct %0.1f", inbound_rate);
+        $display("FIGURE outbound_rate_pct %0.1f", outbound_rate);
+        $display("FIGURE header_latency_cycles %0d", worst);
+        if (inbound_rate < 91.0 || outbound_rate < 91.0 || worst > 12) begin
+            $display("%t note: figures outside the specification (rates of 91%% or more, latency of 12 cycles or less)",
+                     $realtime);
+        end
+    endtask
+
+    // =========================================================================
+    // Peak workload run
+    // =========================================================================
+
+    task automatic run_workload();
+        sgdma_scatter_list list;
+        int                tag;
+        longint            start_cycle;
+        longint            end_cycle;
+        longint unsigned   start_bytes;
+        longint unsigned   end_bytes;
+        int                frames_total;
+        real               rate;
+
+        axi_full_rate();
+        links(0, 0, 100);
+
+        // Inbound on port 0 and outbound on port 1 of every slice, four tags each
+        for (int k = 0; k < 4; k++) begin
+            for (int slice = 0; slice < 4; slice++) begin
+                tag  = 16 * slice + k;
+                list = single_element_list(tag, 2 * slice, 1'b0, 4096, 0);
+                start_tag(list);
+                tag  = 16 * slice + 8 + k;
+                list = single_element_list(tag, 2 * slice + 1, 1'b1, 4096, 0);
+                start_tag(list);
+            end
+        end
+        for (int round = 0; round < 4; round++) begin
+            for (int k = 0; k < 4; k++) begin
+                for (int slice = 0; slice < 4; slice++) begin
+                    void'(send_frame(2 * slice, 16 * slice + k, 1024 * round, 1024, 0));
+                    void'(send_request(2 * slice + 1, 16 * slice + 8 + k, 1024 * round, 1024));
+                end
+            end
+        end
+
+        // Aggregate rate between the first and last eighth of the frames
+        frames_total = 0;
+        while (frames_total < 16) begin
+            wait_cycles(4);
+            frames_total = 0;
+            for (int port = 0; port < PORTS; port++) begin
+                frames_total += rx_frames[port] + tx_frames[port];
+            end
+        end
+        start_cycle = longint'(cycle);
+        start_bytes = axi_write_bytes + axi_read_bytes;
+        $display("FIGURE workload_start_ns %0.0f", $realtime);
+        while (frames_total < 112) begin
+            wait_cycles(4);
+            frames_total = 0;
+            for (int port = 0; port < PORTS; port++) begin
+                frames_total += rx_frames[port] + tx_frames[port];
+            end
+            if (longint'(cycle) - start_cycle > 30000) begin
+                fail("workload stalled");
+                break;
+            end
+        end
+        end_cycle = longint'(cycle);
+        end_bytes = axi_write_bytes + axi_read_bytes;
+        $display("FIGURE workload_end_ns %0.0f", $realtime);
+        rate = real'(end_bytes - start_bytes) * 8.0 / (real'(end_cycle - start_cycle) * period_ns);
+        wait_traffic(20000, "workload");
+        wait_written(5000, "workload");
+        poll_logs();
+        model.check_errors_seen("workload");
+        $display("FIGURE workload_axi_rate_gbps %0.2f", rate);
+    endtask
+
+    // =========================================================================
+    // Run selection
+    // =========================================================================
+
+    initial begin
+        string     test;
+        bit [63:0] seed;
+
+        seed = 1;
+        if ($value$plusargs("seed=%d", seed)) begin
+        end
+        if (!$value$plusargs("test=%s", test)) begin
+            test = "inbound";
+        end
+        model         = new(seed);
+        poller_active = 1'b0;
+        staging_known = '{default: 1'b0};
+        $display("run %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
+        power_on_reset();
+
+        // Watchdog at about twice a passing run's length
+        case (test)
+            "inbound":     watchdog_cycles = 25000;
+            "outbound":    watchdog_cycles = 25000;
+            "reorder":     watchdog_cycles = 40000;
+            "tracker":     watchdog_cycles = 40000;
+            "end_abort":   watchdog_cycles = 30000;
+            "errors":      watchdog_cycles = 20000;
+            "reset_core":  watchdog_cycles = 20000;
+            "reset_port":  watchdog_cycles = 20000;
+            "registers":   watchdog_cycles = 30000;
+            "mbist":       watchdog_cycles = 30000;
+            "throughput":  watchdog_cycles = 20000;
+            "workload":    watchdog_cycles = 20000;
+            default:       watchdog_cycles = 1000;
+        endcase
+
+        case (test)
+            "inbound":     run_inbound();
+            "outbound":    run_outbound();
+            "reorder":     run_reorder();
+            "tracker":     run_tracker();
+            "end_abort":   run_end_abort();
+            "errors":      run_errors();
+            "reset_core":  run_reset_core();
+            "reset_port":  run_reset_port();
+            "registers":   run_registers();
+            "mbist":       run_mbist();
+            "throughput":  run_throughput();
+            "workload":    run_workload();
+            default:       fail($sformatf("no run named %s", test));
+        endcase
+        finish_run();
+    end
+
+endmodule
