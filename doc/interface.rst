@@ -161,7 +161,9 @@ header while up to two frames are held in its buffer.
 
 **Transfer requests.** A request asks for ``length`` bytes of the tag's
 data from ``offset``. The port sends them as frames of at most 1024 bytes
-that never cross the end of a scatter-gather element, in offset order, and
+that never cross the end of a scatter-gather element, in offset order. A
+frame ends only at an element end, at 1024 bytes or at the request's end,
+and
 then pulses ``dpN_xdone_valid`` with the tag. A port holds up to two
 requests, so that the second one's walk and host reads run while the first
 one's last frame leaves. The second request is taken once every frame of
@@ -229,7 +231,8 @@ Address       Name              Access  Function
                                         bit 1 error interrupt enable; reset 0
 0x008         STATUS            RO      bit 0 error log not empty, bit 1 done
                                         log not empty, bit 2 error log
-                                        overflowed, bit 3 command busy,
+                                        overflowed, bit 3 sixteen ends or
+                                        aborts outstanding,
                                         bit 4 MBIST hold active
 0x00C         IRQ_STATUS        RW1C    bit 0 completion, bit 1 error
 0x010         ERR_LOG           RO pop  bit 31 valid, bits 19:16 cause,
@@ -308,7 +311,9 @@ accepted, and the first walk that reaches the element gets the error.
 
 When the bound port acknowledges an end or abort, the context is cleared
 (tag not valid), and a done log entry is written with bit 8 set for an
-abort.
+abort. An abort that follows an end of the same tag gives one entry, with
+bit 8 set. A tag's generation is 0 after ``rst_n`` and increments at each
+accepted start, so its first start makes it 1.
 
 4 Scatter-gather lists
 ======================
@@ -417,7 +422,8 @@ Reset        Effect
 ===========  =================================================================
 rst_n        Core state is cleared: every tag becomes not valid, tracker
              entries, frame buffers, logs and queued work are dropped, AXI
-             valid outputs and ``dpN_*_ready`` go low and
+             valid outputs, ``dpN_*_ready``, ``dpN_tx_valid`` and
+             ``dpN_xdone_valid`` go low, and
              ``m_axi_bready`` and ``m_axi_rready`` are low during reset.
              The memory fabric and link layers are reset with ``rst_n`` and
              must drop their transactions too. A register access that the
