@@ -224,4 +224,4 @@ clean-layout:
 	rm -rf $(SLICE) $(TOP)
 
 # Checks at every landing, which read the targets above
--include mk/ci.mk
+-include mk/*.mk
