@@ -904,3 +904,60 @@ TopVia2              10 mA       5.0 mA     3.5 mA per cut
 At the workload's own power the same limits equal 0.28 of the LEF's figure.
 Sign-off does not judge current density, so the project's own script checks
 it against the extracted segment currents.
+
+11 Protocol models
+==================
+
+The tag, walk and tracker protocol is model-checked by two Murphi models
+(``make model``, outside CI). The message model runs one slice with its
+ports, two frame slots and two tracker entries a port, the context manager
+at message level, firmware and the link layer, in five configurations of up
+to two tags and two ports. The pipeline model runs the context manager's
+walk pipeline one clock edge per rule with its flops and context memory.
+Both check ownership, data, order and freedom from stuck states, and each
+configuration finishes within five minutes. The models leave out element
+errors and chain elements, frame lengths, bursts, write errors, other
+slices and the register port, and use a two-value generation.
+
+The models showed the rules below to be needed. Each rule as first written
+is kept as a variant that ``make model`` expects to fail. The table gives
+each rule and whether the RTL follows it yet.
+
+====  ==================================================  ===================
+Rule  Rule                                                RTL
+====  ==================================================  ===================
+P1    An end leaves the tag's walks running; only an      being changed
+      abort or the final context clear drops a walk
+P2    A dropped walk ends with one ``TAG_STATE``          not checked
+      response with last set, and its write-back is
+      dropped
+P3    A port acknowledges an end or abort only after the  not checked
+      last response of its walk of that tag
+P4    A port acknowledges only after the top has taken    not checked
+      every walk and retire it sent for the tag
+P5    Ending and aborting stay set until the last         open: the context
+      outstanding command's acknowledge, which alone      manager clears ending
+      clears the context, writes the done log and         at the first of two
+      allows a start                                      acknowledges
+P6    The write-back of a forward walk is done no later   met by the pipeline's
+      than its last response                              timing
+P7    A forward walk's response puts its tag's current    not checked; needs a
+      element behind the walk position at once            slice run at depth 2
+P8    A finished current element stays in the tracker     follows section 5.2
+      until it is retired at its end offset
+P9    A current element with out-of-order bytes is        follows section 5.2
+      replaced as a last resort
+P10   The last resort applies while every frame or        follows section 5.2
+      request of the port waits, an empty slot counting
+      as waiting
+P11   The reorder limit counts the elements of every      open: section 5.2
+      tag on the port, from each tag's oldest             states it per tag
+      unfinished frame to its newest accepted one
+P12   A retire holds its tag busy from its grant to its   not checked
+      write-back
+====  ==================================================  ===================
+
+Frames carry no generation, so firmware must restart a tag only after the
+link layer will send no more frames of the tag's previous I/O. Each
+finding's counterexample is a testbench case still to be written, except P1
+and P5, which the end_abort and registers runs already reach.
