@@ -291,14 +291,36 @@ module sgdma_context_manager
         COMMAND_IDLE,
         COMMAND_WAITING,
         COMMAND_PIPELINE,
-        COMMAND_ISSUE
+        COMMAND_QUEUE
     } command_phase_t;
 
+    typedef struct packed {
+        logic [1:0] slice;
+        logic       port;
+        logic       is_abort;
+        logic [7:0] tag;
+    } command_entry_t;
+
+    localparam int COMMAND_DEPTH = 16;
+
     command_phase_t   command_phase;
-    logic [1:0]       issue_slice_command;
-    logic             issue_port_command;
-    logic             issue_abort_command;
-    logic             issue_opened;
+    logic [1:0]       accepted_slice;
+    logic             accepted_port;
+    logic             accepted_abort;
+    logic             accepted_opened;
+
+    // Accepted ends and aborts wait here for their slice, so that the
+    // register access is answered without waiting for a port to drain
+    command_entry_t   queued_command;
+    command_entry_t   command_queue_head;
+    logic             command_queue_push;
+    logic             command_queue_pop;
+    logic [4:0]       command_queue_count;
+    logic             command_queue_room;
+
+    // Head of the queue, registered for the issue decision
+    logic             command_pending;
+    command_entry_t   pending_command;
 
     logic [3:0]       command_wait;
 
@@ -306,7 +328,7 @@ module sgdma_context_manager
     // it has left. Until then the slice may need those responses to finish
     // the earlier command, so its walks go on.
     for (genvar s = 0; s < 4; s++) begin : g_command_wait
-        assign command_wait[s] = (command_phase == COMMAND_ISSUE) && (issue_slice_command == 2'(s)) &&
+        assign command_wait[s] = command_pending && (pending_command.slice == 2'(s)) &&
                                  !el_cmd_valid[s];
     end
 
@@ -1025,7 +1047,9 @@ module sgdma_context_manager
     logic       issue_command_now;
     logic [8:0] state_read;
 
-    assign issue_command_now = (command_phase == COMMAND_ISSUE) && !el_cmd_valid[issue_slice_command] && !el_rsp_valid[issue_slice_command] && !response_inflight[issue_slice_command];
+    assign issue_command_now = command_pending && !el_cmd_valid[pending_command.slice] &&
+                               !el_rsp_valid[pending_command.slice] &&
+                               !response_inflight[pending_command.slice];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1056,7 +1080,7 @@ module sgdma_context_manager
                         command_accepted <= is_start && start_accept;
                         command_opened   <= 1'b0;
                     end else if ((is_end && end_accept) || (is_abort && abort_accept)) begin
-                        command_phase <= COMMAND_ISSUE;
+                        command_phase <= COMMAND_QUEUE;
                     end else if (is_end || is_abort) begin
                         command_phase    <= COMMAND_IDLE;
                         command_done     <= 1'b1;
@@ -1065,12 +1089,12 @@ module sgdma_context_manager
                     end
                 end
 
-                COMMAND_ISSUE: begin
-                    if (issue_command_now) begin
+                COMMAND_QUEUE: begin
+                    if (command_queue_room) begin
                         command_phase    <= COMMAND_IDLE;
                         command_done     <= 1'b1;
                         command_accepted <= 1'b1;
-                        command_opened   <= issue_opened;
+                        command_opened   <= accepted_opened;
                     end
                 end
 
@@ -1084,10 +1108,10 @@ module sgdma_context_manager
     // The bound port comes from the context
     always_ff @(posedge clk) begin
         if ((is_end && end_accept) || (is_abort && abort_accept)) begin
-            issue_slice_command <= raw.port[2:1];
-            issue_port_command  <= raw.port[0];
-            issue_abort_command <= is_abort;
-            issue_opened        <= !live_ending && !live_aborting;
+            accepted_slice  <= raw.port[2:1];
+            accepted_port   <= raw.port[0];
+            accepted_abort  <= is_abort;
+            accepted_opened <= !live_ending && !live_aborting;
         end
 
         if (is_state) begin
@@ -1098,10 +1122,50 @@ module sgdma_context_manager
     // TAG_STATE layout, reserved bits zero
     assign command_state = {state_read[8:5], 2'b00, state_read[4:3], 5'b00000, state_read[2:0]};
 
+    // Command queue
+    assign command_queue_room = (command_queue_count < 5'(COMMAND_DEPTH));
+    assign command_queue_push = (command_phase == COMMAND_QUEUE) && command_queue_room;
+    assign command_queue_pop  = (command_queue_count != 5'd0) && (!command_pending || issue_command_now);
+
+    assign queued_command.slice    = accepted_slice;
+    assign queued_command.port     = accepted_port;
+    assign queued_command.is_abort = accepted_abort;
+    assign queued_command.tag      = command_tag;
+
+    sgdma_fifo #(
+        .WIDTH ($bits(command_entry_t)),
+        .DEPTH (COMMAND_DEPTH)
+    ) u_command_queue (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .push      (command_queue_push),
+        .push_data (queued_command),
+        .pop       (command_queue_pop),
+        .head      (command_queue_head),
+        .count     (command_queue_count)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            command_pending <= 1'b0;
+        end else if (command_queue_pop) begin
+            command_pending <= 1'b1;
+        end else if (issue_command_now) begin
+            command_pending <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (command_queue_pop) begin
+            pending_command <= command_queue_head;
+        end
+    end
+
     for (genvar s = 0; s < 4; s++) begin : g_command
         logic load_command;
 
-        assign load_command = issue_command_now && (issue_slice_command == 2'(s));
+        assign load_command = issue_command_now && (pending_command.slice == 2'(s));
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -1115,9 +1179,9 @@ module sgdma_context_manager
 
         always_ff @(posedge clk) begin
             if (load_command) begin
-                el_cmd_tag[s]   <= command_tag;
-                el_cmd_port[s]  <= issue_port_command;
-                el_cmd_abort[s] <= issue_abort_command;
+                el_cmd_tag[s]   <= pending_command.tag;
+                el_cmd_port[s]  <= pending_command.port;
+                el_cmd_abort[s] <= pending_command.is_abort;
             end
         end
     end
