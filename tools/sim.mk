@@ -56,12 +56,14 @@ $(BENCH_BINARY): $(BENCH_FILES) $(BENCH_SOURCES)
 
 bench: $(BENCH_BINARY)
 	@status=0; \
+	total=0; \
 	for run in $(BENCH_RUNS); do \
 	    start=$$(date +%s.%N); \
 	    $(BENCH_BINARY) +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) \
 	        > $(BENCH_DIR)/$$run.log 2>&1; \
 	    result=$$?; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    total=$$(echo "$$total + $$seconds" | bc); \
 	    last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1); \
 	    if [ $$result -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
 	        echo "PASS $$run ($$seconds s)"; \
@@ -70,4 +72,5 @@ bench: $(BENCH_BINARY)
 	        status=1; \
 	    fi; \
 	done; \
+	echo "runs took $$total s together (limit 40 s)"; \
 	exit $$status
