@@ -857,16 +857,28 @@ module sgdma_tb;
     bit poller_active;
     int poller_interval = 1500;
 
+    // An overflow may lose entries that the model expects, so it fails the
+    // run unless the phase expects no entry for certain
+    bit log_overflow_allowed = 1'b0;
+
+    // STATUS tells which logs hold entries, so an idle poll costs one read
     task automatic poll_logs();
+        bit [31:0] status;
         bit [31:0] value;
-        for (int i = 0; i < 17; i++) begin
+        register_read(REG_STATUS, status);
+        if (status[2] && !log_overflow_allowed) begin
+            fail("error log overflowed, so expected entries may be lost");
+        end else if (status[2]) begin
+            $display("%t error log overflowed", $realtime);
+        end
+        for (int i = 0; i < 17 && status[0]; i++) begin
             register_read(REG_ERR_LOG, value);
             if (!value[31]) begin
                 break;
             end
             model.error_entry(value);
         end
-        for (int i = 0; i < 17; i++) begin
+        for (int i = 0; i < 17 && status[1]; i++) begin
             register_read(REG_DONE_LOG, value);
             if (!value[31]) begin
                 break;
@@ -918,7 +930,6 @@ module sgdma_tb;
         end
         wait_dones(limit, what);
         poll_logs();
-        register_expect_masked(REG_STATUS, 32'h0, 32'h4, $sformatf("%s: error log overflow", what));
         model.check_errors_seen(what);
         $display("%t %s done: %0d frames, %0d outbound frames checked, %0d requests, %0d errors so far",
                  $realtime, what, model.frames_expected, model.tx_frames_checked,
@@ -1089,8 +1100,23 @@ module sgdma_tb;
     // Out-of-order frames and more tags than tracker entries
     // =========================================================================
 
-    // Frames of one tag in random order, holding every frame's elements,
-    // counted from the oldest frame not yet placed, to the reorder limit.
+    // A frame is finished once every byte of it is in host memory
+    function automatic bit frame_in_memory(sgdma_scatter_list list, longint offset, int length);
+        bit [39:0] address;
+        bit [15:0] written;
+        for (longint position = offset; position < offset + length; position++) begin
+            address = list.address_of(position);
+            written = model.memory.written(address[39:4]);
+            if (!written[address[3:0]]) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    // Frames of one tag in random order. The elements of every frame sent,
+    // counted from the lowest element of the frames not yet in host memory
+    // and of the first frame not yet sent, stay within the limit.
     task automatic send_reordered(sgdma_scatter_list list, int frame_low, int frame_high,
                                   int limit);
         longint offsets[$];
@@ -1098,7 +1124,8 @@ module sgdma_tb;
         int     first_element[$];
         int     last_element[$];
         bit     sent[$];
-        int     recent[$];
+        int     pending[$];
+        int     kept[$];
         int     candidates[$];
         int     base;
         int     oldest;
@@ -1108,10 +1135,12 @@ module sgdma_tb;
         int     widest;
         int     out_of_order;
         longint start;
+        longint waiting;
 
         widest       = 0;
         out_of_order = 0;
         start        = 0;
+
         // A frame spans at most half the limit, so the window can always move on
         while (start < list.total_length) begin
             length = model.random.range(frame_low, frame_high);
@@ -1131,14 +1160,22 @@ module sgdma_tb;
 
         remaining = offsets.size();
         oldest    = 0;
+        waiting   = longint'(cycle);
         while (remaining > 0) begin
+            kept.delete();
+            foreach (pending[i]) begin
+                if (!frame_in_memory(list, offsets[pending[i]], lengths[pending[i]])) begin
+                    kept.push_back(pending[i]);
+                end
+            end
+            pending = kept;
             while (sent[oldest]) begin
                 oldest++;
             end
             base = first_element[oldest];
-            foreach (recent[i]) begin
-                if (first_element[recent[i]] < base) begin
-                    base = first_element[recent[i]];
+            foreach (pending[i]) begin
+                if (first_element[pending[i]] < base) begin
+                    base = first_element[pending[i]];
                 end
             end
             candidates.delete();
@@ -1148,13 +1185,24 @@ module sgdma_tb;
                 end
             end
             if (candidates.size() == 0) begin
-                wait_traffic(20000, "reorder");
-                wait_cycles(300);
-                recent.delete();
-                candidates.push_back(oldest);
-                base = first_element[oldest];
+                if (longint'(cycle) - waiting > 20000) begin
+                    fail($sformatf("reorder: tag %0d frames at offset %0d and later never reached host memory",
+                                   list.tag, offsets[pending[0]]));
+                    break;
+                end
+                wait_cycles(8);
+                continue;
             end
+
+            // About half the picks reach for the far end of the window
             pick = candidates[model.random.range(0, candidates.size() - 1)];
+            if (model.random.chance(50)) begin
+                foreach (candidates[i]) begin
+                    if (last_element[candidates[i]] > last_element[pick]) begin
+                        pick = candidates[i];
+                    end
+                end
+            end
             if (last_element[pick] - base + 1 > widest) begin
                 widest = last_element[pick] - base + 1;
             end
@@ -1164,10 +1212,9 @@ module sgdma_tb;
             void'(send_frame(list.port, list.tag, offsets[pick], lengths[pick]));
             sent[pick] = 1'b1;
             remaining--;
-            recent.push_back(pick);
-            if (recent.size() > 2) begin
-                void'(recent.pop_front());
-            end
+            pending.push_back(pick);
+            waiting = longint'(cycle);
+
             // Keep the link queue short, so the order above is the arrival order
             while (rx_queue[list.port].size() > 1) begin
                 wait_cycles(8);
@@ -1175,6 +1222,10 @@ module sgdma_tb;
         end
         $display("%t tag %0d: %0d frames, %0d out of order, widest span %0d elements",
                  $realtime, list.tag, offsets.size(), out_of_order, widest);
+        if (widest < limit) begin
+            fail($sformatf("reorder: tag %0d spanned at most %0d elements, short of the limit of %0d",
+                           list.tag, widest, limit));
+        end
     endtask
 
     task automatic run_reorder();
@@ -1186,36 +1237,35 @@ module sgdma_tb;
         links(10, 2, 100);
         poller_on = 1'b1;
 
-        // Out of order to the limit, one tag on each of four ports
-        for (int port = 0; port < 4; port++) begin
-            list = make_list(port, port, 1'b0, random_lengths(30, 64, 600), 20, 80);
-            start_tag(list);
-            lists.push_back(list);
-            tags.push_back(port);
-        end
-        fork
-            send_reordered(lists[0], 100, 1024, 16);
-            send_reordered(lists[1], 100, 1024, 16);
-            send_reordered(lists[2], 8, 300, 16);
-            send_reordered(lists[3], 600, 1024, 16);
-        join
-        close_phase(tags, 60000, "reorder limit");
-
-        // Seventeen tags of 2 KB elements, offset 0 of each, then 1 KB and 2 KB of each
-        tags.delete();
+        // Seventeen tags of 2 KB elements, offset 0 of each as it starts,
+        // then 1 KB and 2 KB of each
         for (int tag = 128; tag < 145; tag++) begin
             list = make_list(tag, 0, 1'b0, equal_lengths(2, 2048), 0, 50);
             start_tag(list);
+            void'(send_frame(0, tag, 0, 1024));
             tags.push_back(tag);
-        end
-        foreach (tags[i]) begin
-            void'(send_frame(0, tags[i], 0, 1024));
         end
         foreach (tags[i]) begin
             void'(send_frame(0, tags[i], 1024, 1024));
             void'(send_frame(0, tags[i], 2048, 1024));
         end
         close_phase(tags, 60000, "seventeen tags of 2 KB elements");
+
+        // Out of order to the limit of TRACKER_DEPTH elements, one tag on each of four ports
+        tags.delete();
+        for (int port = 0; port < 4; port++) begin
+            list = make_list(port, port, 1'b0, random_lengths(24, 64, 600), 20, 80);
+            start_tag(list);
+            lists.push_back(list);
+            tags.push_back(port);
+        end
+        fork
+            send_reordered(lists[0], 100, 1024, REORDER_LIMIT);
+            send_reordered(lists[1], 100, 1024, REORDER_LIMIT);
+            send_reordered(lists[2], 8, 300, REORDER_LIMIT);
+            send_reordered(lists[3], 600, 1024, REORDER_LIMIT);
+        join
+        close_phase(tags, 60000, "reorder limit");
     endtask
 
     task automatic run_tracker();
@@ -1230,14 +1280,16 @@ module sgdma_tb;
         links(5, 2, 90);
         poller_on = 1'b1;
 
-        // Request that skips seventeen of twenty 4 KB elements
+        // Request that skips seventeen of twenty 4 KB elements. Each entry
+        // replaced with bytes left is logged, which can overflow the log.
+        log_overflow_allowed = 1'b1;
         list = make_list(160, 1, 1'b1, equal_lengths(20, 4096), 20, 0);
         start_tag(list);
         model.tag_may_error[160] = 1'b1;
         model.expect_error(ANY_CAUSE, 1, 160, 1'b0);
         transfer = send_request(1, 160, 17 * 4096, 4096);
         start = longint'(cycle);
-        while (xdone_count[1] == 0 && longint'(cycle) - start < 30000) begin
+        while (xdone_count[1] == 0 && longint'(cycle) - start < 20000) begin
             wait_cycles(32);
         end
         if (xdone_count[1] == 0) begin
@@ -1256,18 +1308,34 @@ module sgdma_tb;
         void'(send_frame(2, 161, 5000, 1024));
         tags = '{160, 161};
         close_phase(tags, 40000, "skip of seventeen elements");
+        log_overflow_allowed = 1'b0;
 
-        // Seventeen inbound tags interleaved on one port, seventeen outbound on another
+        // The first element's entry is replaced after part of it was written.
+        // The next element's frame then comes ahead of the rest of the first.
         tags.delete();
-        port_tags.delete();
-        for (int tag = 32; tag < 49; tag++) begin
-            list = single_element_list(tag, 6, 1'b0, 2500, model.random.range(0, 63));
+        list = make_list(170, 5, 1'b0, equal_lengths(2, 4096), 0, 50);
+        start_tag(list);
+        tags.push_back(170);
+        for (int k = 0; k < 3; k++) begin
+            void'(send_frame(5, 170, 1024 * k, 1024));
+        end
+        wait_traffic(5000, "first element in part");
+        wait_written(5000, "first element in part");
+        for (int tag = 171; tag < 171 + REORDER_LIMIT; tag++) begin
+            list = single_element_list(tag, 5, 1'b0, 2048, model.random.range(0, 63));
             start_tag(list);
-            stage_frames(6, tag, 0, list.total_length, 30, 20);
-            port_tags.push_back(tag);
+            void'(send_frame(5, tag, 0, 1024));
             tags.push_back(tag);
         end
-        send_staged_frames(6, port_tags);
+        wait_traffic(10000, "tracker filled by other tags");
+        wait_written(5000, "tracker filled by other tags");
+        void'(send_frame(5, 170, 4096, 1024));
+        void'(send_frame(5, 170, 3072, 1024));
+        close_phase(tags, 20000, "first element replaced in part");
+
+        // Seventeen outbound tags interleaved on one port, seventeen inbound
+        // on another. The outbound requests run while the inbound tags start.
+        tags.delete();
         port_tags.delete();
         for (int tag = 0; tag < 17; tag++) begin
             lengths = random_lengths(1, 64, 1500);
@@ -1279,6 +1347,15 @@ module sgdma_tb;
             tags.push_back(tag);
         end
         send_staged_requests(3, port_tags);
+        port_tags.delete();
+        for (int tag = 32; tag < 49; tag++) begin
+            list = single_element_list(tag, 6, 1'b0, 1800, model.random.range(0, 63));
+            start_tag(list);
+            stage_frames(6, tag, 0, list.total_length, 30, 20);
+            port_tags.push_back(tag);
+            tags.push_back(tag);
+        end
+        send_staged_frames(6, port_tags);
         close_phase(tags, 60000, "interleaved tags");
     endtask
 
@@ -1335,7 +1412,7 @@ module sgdma_tb;
 
         // End while an outbound request is in progress
         links(0, 0, 30);
-        list = make_list(8, 4, 1'b1, random_lengths(4, 1000, 3000), 20, 70);
+        list = make_list(8, 4, 1'b1, random_lengths(2, 1000, 2000), 20, 70);
         start_tag(list);
         transfer = send_request(4, 8, 0, list.total_length);
         wait_accepted(transfer);
@@ -1496,6 +1573,19 @@ module sgdma_tb;
         stage_frames(0, 12, 0, list.total_length, 0, 0);
         send_staged_frames(0, '{12});
         tags.push_back(12);
+
+        // Zero-length element followed by a chain element back to it
+        list = make_list(22, 2, 1'b0, random_lengths(6, 100, 600), 0, 50);
+        model.zero_length_loop(list, 3);
+        start_tag(list);
+        void'(send_frame(2, 22, 0, 64));
+        void'(send_frame(2, 22, list.element_start[4] + 10, 64));
+        tags.push_back(22);
+        list = make_list(23, 3, 1'b1, random_lengths(6, 100, 600), 0, 50);
+        model.zero_length_loop(list, 2);
+        start_tag(list);
+        void'(send_request(3, 23, 0, list.total_length));
+        tags.push_back(23);
         close_phase(tags, 40000, "bad elements");
 
         // Walks beyond the last element, and an inbound element that ends at 2^40
@@ -1517,7 +1607,22 @@ module sgdma_tb;
         void'(send_request(3, 14, list.total_length + 8, 100));
         tags.push_back(14);
 
-        // Frame and request lengths
+        // One 4 KB element given as the last, and traffic just past it
+        list = single_element_list(24, 0, 1'b0, 4096, 40);
+        start_tag(list);
+        void'(send_frame(0, 24, 4096, 1024));
+        void'(send_frame(0, 24, 3072, 1024));
+        tags.push_back(24);
+        list = single_element_list(25, 5, 1'b1, 4096, 40);
+        start_tag(list);
+        void'(send_request(5, 25, 4096, 512));
+        void'(send_request(5, 25, 3072, 1024));
+        tags.push_back(25);
+        close_phase(tags, 40000, "walks beyond the last element");
+
+        // Frame and request lengths. The phases are kept short, because a
+        // burst of more than sixteen errors would overflow the error log.
+        tags.delete();
         list = make_list(15, 4, 1'b0, random_lengths(3, 1000, 2000), 0, 50);
         start_tag(list);
         void'(send_frame(4, 15, 0, 0));
@@ -1552,8 +1657,10 @@ module sgdma_tb;
         void'(send_request(7, 201, 0, 64));
         void'(send_frame(6, 17, 0, 64));
         tags.push_back(17);
+        close_phase(tags, 40000, "lengths and tag state");
 
-        // Element end offsets at and past 2^32
+        // Element end offsets at and past 2^32, and one just below
+        tags.delete();
         list = make_list(20, 2, 1'b0, '{32'hFFFF_F000, 32'h1001}, 0, 0);
         start_tag(list);
         void'(send_frame(2, 20, 32'hFFFF_EF00, 64));
@@ -1563,6 +1670,10 @@ module sgdma_tb;
         start_tag(list);
         void'(send_request(3, 21, 32'hFFFF_F800, 32'h800));
         tags.push_back(21);
+        list = make_list(26, 7, 1'b1, '{32'hFFFF_F000, 32'hFFF}, 0, 0);
+        start_tag(list);
+        void'(send_request(7, 26, 32'hFFFF_F400, 32'hBFF));
+        tags.push_back(26);
 
         // Bad first elements given through the registers
         list = single_element_list(18, 0, 1'b0, 100, 0);
@@ -1580,7 +1691,7 @@ module sgdma_tb;
         start_tag(list);
         void'(send_request(1, 19, 0, 100));
         tags.push_back(19);
-        close_phase(tags, 40000, "offsets, lengths and tag state");
+        close_phase(tags, 40000, "end offsets and bad first elements");
     endtask
 
     // =========================================================================
@@ -1717,10 +1828,16 @@ module sgdma_tb;
         poll_logs();
         model.check_errors_seen("second core reset");
 
-        // Normal traffic afterwards
+        // Normal traffic afterwards on tags started before the resets, which
+        // begin again from generation 0
         poller_on = 1'b1;
         tags.delete();
-        start_traffic(64, 3, tags);
+        start_traffic(32, 3, tags);
+        for (int port = 0; port < PORTS; port++) begin
+            register_expect(REG_TAG_BASE + 12'(4 * (32 + port)),
+                            tag_state_word(1, 0, 0, 1, port, port % 2 == 1),
+                            "TAG_STATE of the first start after core reset");
+        end
         close_phase(tags, 60000, "traffic after core resets");
     endtask
 
@@ -1863,6 +1980,19 @@ module sgdma_tb;
         end
     endtask
 
+    // A refused command is answered at once, within a few access times
+    localparam int REFUSAL_CYCLES = 40;
+
+    task automatic refused_command(bit [31:0] word, string what);
+        bit [31:0] unused;
+        bit        completed;
+        u_register_host.access(1'b1, REG_COMMAND, word, unused, completed, REFUSAL_CYCLES);
+        if (!completed) begin
+            fail($sformatf("%s: COMMAND write not answered within %0d reg_clk cycles", what,
+                           REFUSAL_CYCLES));
+        end
+    endtask
+
     task automatic run_registers();
         sgdma_scatter_list list;
         sgdma_scatter_list held_lists[$];
@@ -1928,12 +2058,12 @@ module sgdma_tb;
             register_expect(REG_TAG_BASE + 12'(4 * tag), 32'h0, "TAG_STATE reset");
         end
 
-        // Start, refusal, end, start again, abort
-        register_read(REG_TAG_BASE + 12'(4 * 5), state);
-        generation = state[9:8];
+        // Start, refusal, end, start again, abort. Generation is 0 from
+        // rst_n and the first start makes it 1.
+        register_expect(REG_TAG_BASE + 12'(4 * 5), 32'h0, "TAG_STATE before the first start");
         list = make_list(5, 3, 1'b1, random_lengths(2, 100, 300), 0, 0);
         start_tag(list);
-        generation = (generation + 1) % 4;
+        generation = 1;
         register_expect(REG_TAG_BASE + 12'(4 * 5), tag_state_word(1, 0, 0, generation, 3, 1), "TAG_STATE after start");
         register_write(REG_COMMAND, command_word(5, 6, 1'b0, 1'b0, COMMAND_START));
         register_expect(REG_TAG_BASE + 12'(4 * 5), tag_state_word(1, 0, 0, generation, 3, 1), "TAG_STATE after a refused start");
@@ -1989,7 +2119,7 @@ module sgdma_tb;
 
         list = make_list(5, 2, 1'b0, random_lengths(2, 100, 300), 0, 0);
         start_tag(list);
-        generation = (generation + 1) % 4;
+        generation = 2;
         register_expect(REG_TAG_BASE + 12'(4 * 5), tag_state_word(1, 0, 0, generation, 2, 0), "TAG_STATE after restart");
         abort_tag(5);
         wait_dones(5000, "abort of an idle tag");
@@ -1999,9 +2129,7 @@ module sgdma_tb;
         axi_config.hold_aw = 1'b1;
         list = make_list(6, 2, 1'b0, random_lengths(1, 200, 200), 0, 0);
         start_tag(list);
-        generation = 0;
-        register_read(REG_TAG_BASE + 12'(4 * 6), state);
-        generation = state[9:8];
+        generation = 1;
         void'(send_frame(2, 6, 0, 200));
         wait_traffic(5000, "frame before end");
         register_write(REG_COMMAND, command_word(6, 2, 1'b0, 1'b0, COMMAND_END));
@@ -2018,6 +2146,8 @@ module sgdma_tb;
         model.tag_aborted(6);
         model.done_expected.delete();
         axi_config.hold_aw = 1'b0;
+
+        // The abort after the end gives one done entry, marked aborted
         begin
             longint start;
             int     entries;
@@ -2027,16 +2157,16 @@ module sgdma_tb;
                 register_read(REG_DONE_LOG, value);
                 if (value[31]) begin
                     entries++;
-                    if (value[7:0] != 8'd6) begin
-                        fail($sformatf("DONE_LOG reads %h, expected tag 6", value));
+                    if (value !== 32'h8000_0106) begin
+                        fail($sformatf("DONE_LOG reads %h after end then abort, expected 80000106 (tag 6 aborted)",
+                                       value));
                     end
                 end
                 wait_cycles(100);
             end
-            if (entries < 1 || entries > 2) begin
-                fail($sformatf("end then abort of tag 6 gave %0d done log entries", entries));
+            if (entries != 1) begin
+                fail($sformatf("end then abort of tag 6 gave %0d done log entries, expected one", entries));
             end
-            $display("%t end then abort gave %0d done log entries", $realtime, entries);
         end
         register_expect_masked(REG_TAG_BASE + 12'(4 * 6), 32'h0, 32'h7, "TAG_STATE after end and abort");
         register_write(REG_IRQ_STATUS, 32'h3);
@@ -2062,7 +2192,7 @@ module sgdma_tb;
             end
         end
         register_expect_masked(REG_STATUS, 32'h8, 32'h8, "STATUS with sixteen ends outstanding");
-        register_write(REG_COMMAND, command_word(99, 3, 1'b0, 1'b0, COMMAND_END));
+        refused_command(command_word(99, 3, 1'b0, 1'b0, COMMAND_END), "seventeenth end");
         expect_error_entry(CAUSE_TAG_STATE, 3, 99, "seventeenth end");
         register_expect_masked(REG_TAG_BASE + 12'(4 * 99), 32'h1, 32'h7, "TAG_STATE after a refused end");
         list = make_list(100, 0, 1'b0, random_lengths(1, 64, 64), 0, 0);
@@ -2078,7 +2208,7 @@ module sgdma_tb;
             end
         end
         register_expect_masked(REG_STATUS, 32'hA, 32'hA, "STATUS with sixteen unread done entries");
-        register_write(REG_COMMAND, command_word(99, 3, 1'b0, 1'b0, COMMAND_ABORT));
+        refused_command(command_word(99, 3, 1'b0, 1'b0, COMMAND_ABORT), "abort with sixteen unread done entries");
         expect_error_entry(CAUSE_TAG_STATE, 3, 99, "abort with sixteen unread done entries");
         register_read(REG_DONE_LOG, value);
         model.done_entry(value);
@@ -2122,7 +2252,9 @@ module sgdma_tb;
                 command_done = 1'b1;
             end
             begin
-                wait_cycles(2000);
+                for (int count = 0; count < 2000 && !command_done; count += 16) begin
+                    wait_cycles(16);
+                end
                 if (!command_done) begin
                     fail("four ends on the ports of one slice: a COMMAND write waits with four ends outstanding");
                 end
@@ -2276,7 +2408,7 @@ module sgdma_tb;
 
         poller_on = 1'b1;
         tags.delete();
-        start_traffic(32, 3, tags);
+        start_traffic(32, 2, tags);
         close_phase(tags, 60000, "traffic after MBIST");
 
         // A command waits during the hold, and clearing start releases the
@@ -2509,8 +2641,8 @@ module sgdma_tb;
         case (test)
             "inbound":     watchdog_cycles = 25000;
             "outbound":    watchdog_cycles = 25000;
-            "reorder":     watchdog_cycles = 40000;
-            "tracker":     watchdog_cycles = 40000;
+            "reorder":     watchdog_cycles = 32000;
+            "tracker":     watchdog_cycles = 32000;
             "end_abort":   watchdog_cycles = 30000;
             "errors":      watchdog_cycles = 20000;
             "reset_core":  watchdog_cycles = 20000;

@@ -68,6 +68,9 @@ module sgdma_tb_link_port (
     logic [7:0]    sample_xdone_tag;
     logic          sample_xdone_error;
 
+    localparam int SECOND_REQUEST_CYCLES = 16;
+    longint        second_deadline;
+
     logic          held_tx;
     logic [116:0]  held_tx_payload;
     logic          previous_xdone;
@@ -104,9 +107,26 @@ module sgdma_tb_link_port (
     // Outbound frame checks
     // =========================================================================
 
+    // Every frame of a request has been mapped once its last frame starts,
+    // so a waiting second request must then be taken
+    function automatic void watch_second_request(longint edge_index);
+        sgdma_request first;
+        if (requests_open != 1 || transfer == null || model.open_requests[port].size() != 1) begin
+            return;
+        end
+        first = model.open_requests[port][0];
+        if (first.may_error || first.expect_error || sample_tx_tag != 8'(first.tag)) begin
+            return;
+        end
+        if (longint'(sample_tx_offset) + longint'(sample_tx_length) == first.finish) begin
+            second_deadline = edge_index + SECOND_REQUEST_CYCLES;
+        end
+    endfunction
+
     function automatic void collect_tx_beat(longint edge_index);
         int index;
         if (tx_count == 0) begin
+            watch_second_request(edge_index);
             tx_frame_edges[port].push_back(edge_index);
             tx_frame_tag    = sample_tx_tag;
             tx_frame_offset = sample_tx_offset;
@@ -162,6 +182,7 @@ module sgdma_tb_link_port (
         tx_count     = 0;
         held_tx      = 1'b0;
         previous_xdone = 1'b0;
+        second_deadline = 0;
         cycles_out_of_reset = 0;
         idle_outputs();
         tx_ready    = 1'b0;
@@ -193,8 +214,12 @@ module sgdma_tb_link_port (
                 if (rx_ready !== 1'b0 || xfer_ready !== 1'b0) begin
                     fail($sformatf("drive port %0d ready high during core reset", port));
                 end
+                if (tx_valid !== 1'b0 || xdone_valid !== 1'b0) begin
+                    fail($sformatf("drive port %0d tx_valid or xdone_valid high during core reset", port));
+                end
                 held_tx = 1'b0;
                 previous_xdone = 1'b0;
+                second_deadline = 0;
             end else begin
                 cycles_out_of_reset++;
                 if (cycles_out_of_reset > 8
@@ -219,6 +244,13 @@ module sgdma_tb_link_port (
                 previous_xdone = xdone_seen;
                 if (requests_open >= 2 && xfer_ready === 1'b1) begin
                     fail($sformatf("drive port %0d ready for a third request", port));
+                end
+                if (second_deadline != 0 && edge_index >= second_deadline) begin
+                    if (transfer != null && !xfer_move && requests_open == 1 && !hold_expected) begin
+                        fail($sformatf("drive port %0d did not take its second request within %0d cycles of the first request's last frame",
+                                       port, SECOND_REQUEST_CYCLES));
+                    end
+                    second_deadline = 0;
                 end
                 if (hold_expected && (rx_ready === 1'b1 || xfer_ready === 1'b1)) begin
                     fail($sformatf("drive port %0d ready high during the MBIST hold", port));

@@ -47,9 +47,10 @@ package sgdma_tb_pkg;
     localparam int ANY_PORT  = 8;
     localparam int ANY_CAUSE = 16;
 
-    localparam int FRAME_MAX  = 1024;
-    localparam int PORTS      = 8;
-    localparam int TAGS       = 256;
+    localparam int FRAME_MAX     = 1024;
+    localparam int REORDER_LIMIT = 8;
+    localparam int PORTS         = 8;
+    localparam int TAGS          = 256;
 
     // =========================================================================
     // Reporting
@@ -506,7 +507,7 @@ package sgdma_tb_pkg;
             list.end_cause     = CAUSE_OFFSET;
             list.first_last    = (count == 1);
             for (int i = 0; i < count; i++) begin
-                if (list.element_start[i] + lengths[i] > 64'h1_0000_0000) begin
+                if (list.element_start[i] + lengths[i] >= 64'h1_0000_0000) begin
                     list.placeable_end = list.element_start[i];
                     list.end_cause     = CAUSE_BAD_ELEMENT;
                     break;
@@ -586,6 +587,15 @@ package sgdma_tb_pkg;
             end
         endfunction
 
+        // Element index gets length 0 and the slot after it a chain element
+        // back to it, so a walk that skipped the bad element would never end
+        function void zero_length_loop(sgdma_scatter_list list, int index);
+            bit [39:0] element;
+            break_element(list, index, 0);
+            element = list.descriptor_address[index];
+            write_descriptor(element + 40'd16, 64'(element), 32'(random.next()), chain_flags());
+        endfunction
+
         // Element reads from element index onward fail. The element is moved
         // behind a chain element to a block of its own first.
         function void fail_fetch(sgdma_scatter_list list, int index);
@@ -616,10 +626,17 @@ package sgdma_tb_pkg;
         endfunction
 
         // An abort may cut frames anywhere, so every byte of the tag becomes
-        // optional and its traffic may end in error.
+        // optional and its traffic may end in error. An abort after an end
+        // takes the place of the end's done entry.
         function void tag_aborted(int tag);
             int key;
             key = 256 + tag;
+            if (tag_ending[tag] && done_expected.exists(tag) && done_expected[tag] > 0) begin
+                done_expected[tag]--;
+                if (done_expected[tag] == 0) begin
+                    done_expected.delete(tag);
+                end
+            end
             tag_aborting[tag]  = 1'b1;
             tag_may_error[tag] = 1'b1;
             done_expected[key] = done_expected.exists(key) ? done_expected[key] + 1 : 1;
