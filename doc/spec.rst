@@ -391,7 +391,7 @@ with the following rules:
 4.3 Tracker entries
 -------------------
 
-Each port keeps ``TRACKER_DEPTH`` entries, 16 in this design (8 to 20 are
+Each port keeps ``TRACKER_DEPTH`` entries, 8 in this design (8 to 20 are
 accepted), so a slice has 32. A frame or request is matched by tag, and by
 start at or below its offset and end above it, against every entry of its
 port. An entry holds the fields below.
