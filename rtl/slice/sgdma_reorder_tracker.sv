@@ -85,6 +85,7 @@ module sgdma_reorder_tracker #(
     logic [DEPTH-1:0] entry_current;
     logic [DEPTH-1:0] entry_gaps;
     logic [DEPTH-1:0] entry_exhausted;
+    logic [DEPTH-1:0] entry_dir;
     logic [7:0]       entry_tag   [DEPTH];
     logic [1:0]       entry_gen   [DEPTH];
     logic [31:0]      entry_start [DEPTH];
@@ -244,6 +245,7 @@ module sgdma_reorder_tracker #(
     logic [31:0]      t1_offset;
     logic [10:0]      t1_limit;
     logic [DEPTH-1:0] tag_match;
+    logic [DEPTH-1:0] own_match;
     logic [DEPTH-1:0] hit_vector;
     logic [DEPTH-1:0] held_vector;
     logic             miss;
@@ -266,12 +268,14 @@ module sgdma_reorder_tracker #(
     assign t1_offset = lookup_offset[t1_client];
     assign t1_limit  = lookup_limit[t1_client];
 
-    // Match against every entry
+    // Match against every entry. A lookup from the other direction never
+    // hits, so that its walk finds the tag bound to the other direction.
     for (genvar i = 0; i < DEPTH; i++) begin : g_match
         assign tag_match[i]   = entry_valid[i] && (entry_tag[i] == t1_tag);
-        assign hit_vector[i]  = tag_match[i] && (entry_start[i] <= t1_offset) &&
+        assign own_match[i]   = tag_match[i] && (entry_dir[i] == t1_client);
+        assign hit_vector[i]  = own_match[i] && (entry_start[i] <= t1_offset) &&
                                 (t1_offset < entry_end[i]);
-        assign held_vector[i] = tag_match[i] && entry_current[i];
+        assign held_vector[i] = own_match[i] && entry_current[i];
     end
 
     assign miss = !(|hit_vector);
@@ -280,7 +284,7 @@ module sgdma_reorder_tracker #(
     assign retire_conflict = retire_valid && (retire_tag == t1_tag);
     assign walk_valid      = t1_lookup && miss && !retire_conflict;
     assign walk_tag        = t1_tag;
-    assign walk_gen_known  = |tag_match;
+    assign walk_gen_known  = |own_match;
     assign walk_dir        = t1_client;
     assign walk_offset     = t1_offset;
     assign walk_held       = |held_vector;
@@ -288,7 +292,7 @@ module sgdma_reorder_tracker #(
     always_comb begin
         walk_gen = 2'd0;
         for (int i = 0; i < DEPTH; i++) begin
-            if (tag_match[i]) begin
+            if (own_match[i]) begin
                 walk_gen = walk_gen | entry_gen[i];
             end
         end
@@ -567,6 +571,7 @@ module sgdma_reorder_tracker #(
 
         logic [7:0]  tag_q;
         logic [1:0]  gen_q;
+        logic        dir_q;
         logic [31:0] start_q;
         logic [31:0] end_q;
         logic [39:0] base_q;
@@ -590,6 +595,7 @@ module sgdma_reorder_tracker #(
         always_ff @(posedge static_clock) begin
             tag_q   <= rsp_tag;
             gen_q   <= rsp_gen;
+            dir_q   <= waiter;
             start_q <= rsp_start;
             end_q   <= rsp_end;
             base_q  <= fill_base;
@@ -601,6 +607,7 @@ module sgdma_reorder_tracker #(
 
         assign entry_tag[i]   = tag_q;
         assign entry_gen[i]   = gen_q;
+        assign entry_dir[i]   = dir_q;
         assign entry_start[i] = start_q;
         assign entry_end[i]   = end_q;
         assign entry_base[i]  = base_q;

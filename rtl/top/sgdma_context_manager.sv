@@ -136,7 +136,6 @@ module sgdma_context_manager
         logic [31:0] offset;
         logic        held;
         logic [1:0]  gen;
-        logic        ending;
         logic        aborting;
     } walk_entry_t;
 
@@ -688,7 +687,7 @@ module sgdma_context_manager
     assign below_start    = check_offset < raw.start_offset;
     assign below_end      = check_offset < raw.end_offset;
     assign above_end      = check_offset > raw.end_offset;
-    assign snapshot_match = live_valid && (live_gen == walk.gen) && (live_ending == walk.ending) && (live_aborting == walk.aborting);
+    assign snapshot_match = live_valid && (live_gen == walk.gen) && (live_aborting == walk.aborting);
 
     logic [3:0] walk_cause;
     logic       walk_forward;
@@ -837,7 +836,6 @@ module sgdma_context_manager
     assign queue_push_entry.offset   = check_offset;
     assign queue_push_entry.held     = check_held;
     assign queue_push_entry.gen      = live_gen;
-    assign queue_push_entry.ending   = live_ending;
     assign queue_push_entry.aborting = live_aborting;
 
     // Tag state changes, all made here so that they stay in pipeline order
@@ -888,8 +886,9 @@ module sgdma_context_manager
         end
     end
 
-    // Only start, end, abort and acknowledge disturb a walk
-    assign state_event = state_write && (is_start || is_end || is_abort || is_ack) && walk_active && (check_tag == walk.tag);
+    // Only start, abort and acknowledge disturb a walk. An end drains the
+    // tag through its port, which still needs the walks of accepted frames.
+    assign state_event = state_write && (is_start || is_abort || is_ack) && walk_active && (check_tag == walk.tag);
 
     // One gated clock per tag for its state
     for (genvar t = 0; t < 256; t++) begin : g_tag
