@@ -365,8 +365,8 @@ Each slice port keeps ``TRACKER_DEPTH`` (8) entries. An entry holds one
 element of one tag: generation, start and end offset, host address, the
 offset up to which every byte has been moved (``next``), the count of
 bytes not yet moved, and whether it is the tag's current element. A frame
-or transfer request is matched by tag and offset against every entry of
-its port. A hit gives the host address at once. A miss sends a walk for
+or transfer request is matched by tag, direction and offset against every
+entry of its port. A hit gives the host address at once. A miss sends a walk for
 that offset to the context manager. The walk is answered as follows:
 
 =========================================  ==================================
@@ -386,8 +386,9 @@ beyond the current element                 the current element first if the
 
 A walk of a tag runs only when no other walk of that tag is in flight, and
 a slice has at most one walk in flight at a time.
-A walk that is in flight when its tag ends or aborts is completed, but
-its context write-back and its responses are dropped.
+A walk that is in flight when its tag ends is served normally. A walk in
+flight when its tag aborts, or when its context is cleared, is completed,
+but its context write-back and its responses are dropped.
 
 5.2 Replacement
 ---------------

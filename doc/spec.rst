@@ -926,7 +926,7 @@ each rule and whether the RTL follows it yet.
 ====  ==================================================  ===================
 Rule  Rule                                                RTL
 ====  ==================================================  ===================
-P1    An end leaves the tag's walks running; only an      being changed
+P1    An end leaves the tag's walks running; only an      follows
       abort or the final context clear drops a walk
 P2    A dropped walk ends with one ``TAG_STATE``          not checked
       response with last set, and its write-back is

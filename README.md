@@ -16,7 +16,7 @@ realigners. The design has 19 SRAMs.
 
 The design is **not signed off**. Both levels are synthesized and placed on
 their designed floorplans at full size, and the slice routes globally with no
-overflow. Two of the twelve testbench runs fail on the RTL, the protocol
+overflow. All twelve testbench runs pass on the RTL, but the protocol
 models have found rules that the RTL does not follow yet, and the top's
 global route is still over capacity in places. Clock trees, detailed
 routing, GDS and the sign-off run are not done yet. `signoff/pending` lists
@@ -35,7 +35,8 @@ measurement and the run that made it. Runs are listed in `runs/runs.csv`;
 bench figures come from the testbench's throughput run in the sign-off
 command's bench check. The layout figures are from the RTL of commit ad96452 and the flow of commit
 c073f44; the slice's RTL has not changed since, and the top's context manager
-gained its command queue in commit 2bb6d97.
+gained its command queue in commit 2bb6d97 and the fixes of the following
+commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,7 +52,7 @@ gained its command queue in commit 2bb6d97.
 | Inbound rate, one slice | 91% or more | 99.2% | bench test=throughput |
 | Outbound rate, one slice | 91% or more | 98.5% | bench test=throughput |
 | Header to first host request | 12 cycles or fewer | 11 | bench test=throughput |
-| Bench runs passing on the RTL | 12 of 12 | 10 of 12 (end_abort and errors open) | sign-off bench check |
+| Bench runs passing on the RTL | 12 of 12 | 12 of 12 | sign-off bench check |
 | Protocol models | pass | 7 configurations pass, 13 rule variants fail as expected | `make model` |
 | Placed slice netlist equal to the RTL | proved | equivalent | `make equivalence` |
 | Timing in every mode, both corners | no negative slack | not run | |
