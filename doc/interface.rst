@@ -484,8 +484,9 @@ two frames of one tag on one port    each is placed by its own offset; the
 frames of one tag for the same       both are written, in the order their
 bytes                                bursts reach AW (the link layer must not
                                      send this)
-walk against end or abort of the     the walk completes, its write-back and
-same tag                             response are dropped, the waiting frame
+walk against end of the same tag     the walk is served and its frame placed
+walk against abort of the same tag   the walk completes, its write-back and
+                                     response are dropped, the waiting frame
                                      gets ``TAG_STATE``
 register start against traffic on    traffic on a tag that is not valid gets
 the same tag                         ``TAG_STATE``, the start then takes effect
