@@ -96,7 +96,7 @@ layout_env = LEVEL=$(1) THREADS=$(THREADS) FLOW_DIR=$(FLOW) PLATFORM_DIR=$(PLATF
     TECH_LEF=$(TECH_LEF) CELL_LEFS="$($(1).lefs)" LIBS_SLOW="$($(1).slow)" LIBS_FAST="$($(1).fast)" \
     SDC=$($(1).sdc) REPORTS=$(BUILD)/$(1)/reports
 
-COMMON_SCRIPTS = $(FLOW)/common.tcl $(FLOW)/checks.tcl $(FLOW)/$(1)/settings.tcl $(LAYOUT_HOOKS)
+COMMON_SCRIPTS = $(FLOW)/common.tcl $(FLOW)/checks.tcl $(FLOW)/$(1)/settings.tcl $(wildcard $(FLOW)/$(1)/procs.tcl) $(LAYOUT_HOOKS)
 
 # ------------------------------------------------------------------------------
 # Stage 1: synthesis
@@ -141,11 +141,49 @@ $(eval $(call layout_stage,sgdma_slice,4_pdn,$(FLOW)/sgdma_slice/pdn.tcl,$(SLICE
 $(eval $(call layout_stage,sgdma_slice,5_place,$(FLOW)/place.tcl,$(SLICE)/4_pdn.odb,OUT_DEF=$(SLICE)/5_place.def OUT_NETLIST=$(SLICE)/5_place.v,$(FLOW)/scan_stitch.tcl $(FLOW)/sgdma_slice/regions.tcl))
 $(eval $(call layout_stage,sgdma_slice,6_groute,$(FLOW)/global_route.tcl,$(SLICE)/5_place.odb,OUT_DEF=$(SLICE)/6_groute.def))
 
+$(eval $(call layout_stage,sgdma_slice,7_cts,$(FLOW)/cts.tcl,$(SLICE)/5_place.odb))
+$(eval $(call layout_stage,sgdma_slice,8_route,$(FLOW)/route.tcl,$(SLICE)/7_cts.odb))
+
 $(eval $(call layout_stage,sgdma_top,2_floorplan,$(FLOW)/sgdma_top/floorplan.tcl,$(TOP)/1_synth.v))
 $(eval $(call layout_stage,sgdma_top,3_scan,$(FLOW)/scan_swap.tcl,$(TOP)/2_floorplan.odb))
 $(eval $(call layout_stage,sgdma_top,4_pdn,$(FLOW)/sgdma_top/pdn.tcl,$(TOP)/3_scan.odb))
 $(eval $(call layout_stage,sgdma_top,5_place,$(FLOW)/place.tcl,$(TOP)/4_pdn.odb,OUT_DEF=$(TOP)/5_place.def OUT_NETLIST=$(TOP)/5_place.v,$(FLOW)/scan_stitch.tcl))
 $(eval $(call layout_stage,sgdma_top,6_groute,$(FLOW)/global_route.tcl,$(TOP)/5_place.odb,OUT_DEF=$(TOP)/6_groute.def))
+$(eval $(call layout_stage,sgdma_top,7_cts,$(FLOW)/cts.tcl,$(TOP)/5_place.odb))
+$(eval $(call layout_stage,sgdma_top,8_route,$(FLOW)/route.tcl,$(TOP)/7_cts.odb))
+
+# ------------------------------------------------------------------------------
+# Final layout: the files that sign-off reads
+# ------------------------------------------------------------------------------
+
+sgdma_slice.gds := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SLICE_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(m).gds)
+sgdma_top.gds   := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(TOP_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(m).gds) $(SLICE)/final.gds
+
+# KLayout merges the cells' and blocks' layouts into the final DEF
+GDS_MERGE := klayout -b -zz -r $(FLOW)/gds_merge.py
+
+# $(1) level
+define final_layout
+$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/8_route.odb $(FLOW)/finish.tcl $(FLOW)/gds_merge.py $(call COMMON_SCRIPTS,$(1)) $(filter $(BUILD)/%,$($(1).gds) $($(1).lefs)) FORCE
+	$$(call write_key,$$@,$(BUILD)/$(1)/8_route.odb $(FLOW)/finish.tcl $(FLOW)/gds_merge.py $(call COMMON_SCRIPTS,$(1)) $(filter $(BUILD)/%,$($(1).gds) $($(1).lefs)),final)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.key
+	$(call layout_env,$(1)) IN_DB=$(BUILD)/$(1)/8_route.odb OUT_DEF=$(BUILD)/$(1)/final.def \
+	  OUT_NETLIST=$(BUILD)/$(1)/final.v OUT_NETLIST_SIM=$(BUILD)/$(1)/final_sim.v \
+	  $(LAYOUT) -log $(BUILD)/$(1)/logs/final.log $(FLOW)/finish.tcl > /dev/null \
+	  || { tail -30 $(BUILD)/$(1)/logs/final.log; exit 1; }
+	$(GDS_MERGE) -rd def_file=$(BUILD)/$(1)/final.def -rd out=$$@ -rd top=$(1) \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(TECH_LEF) $($(1).lefs)" -rd gds="$($(1).gds)" \
+	  > $(BUILD)/$(1)/logs/gds_merge.log 2>&1 || { rm -f $$@; tail -30 $(BUILD)/$(1)/logs/gds_merge.log; exit 1; }
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_sim.v: $(BUILD)/$(1)/final.gds ;
+
+# Sign-off's synthesized netlist: synthesis's own, before scan
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/1_synth.v
+	cp $$< $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call final_layout,$(level))))
 
 # The DEF and netlist come with their database
 %/5_place.def %/5_place.v: %/5_place.odb ;
@@ -158,11 +196,11 @@ $(eval $(call layout_stage,sgdma_top,6_groute,$(FLOW)/global_route.tcl,$(TOP)/5_
 # One session per corner: with several corners loaded, every view would take
 # the slow corner's clock-to-output.
 define slice_view
-$(SLICE)/views/$(1).key: $(SLICE)/5_place.odb $(FLOW)/abstract.tcl $(call COMMON_SCRIPTS,sgdma_slice) $(SDC_SLICE) FORCE
-	$$(call write_key,$$@,$(SLICE)/5_place.odb $(FLOW)/abstract.tcl $(call COMMON_SCRIPTS,sgdma_slice) $(SDC_SLICE) $(sgdma_slice.$(1)),$(1))
+$(SLICE)/views/$(1).key: $(SLICE)/8_route.odb $(FLOW)/abstract.tcl $(call COMMON_SCRIPTS,sgdma_slice) $(SDC_SLICE) FORCE
+	$$(call write_key,$$@,$(SLICE)/8_route.odb $(FLOW)/abstract.tcl $(call COMMON_SCRIPTS,sgdma_slice) $(SDC_SLICE) $(sgdma_slice.$(1)),$(1))
 
 $(SLICE)/views/sgdma_slice_$(1).lib: $(SLICE)/views/$(1).key
-	$(call layout_env,sgdma_slice) CORNER=$(1) LIBS_CORNER="$(sgdma_slice.$(1))" IN_DB=$(SLICE)/5_place.odb \
+	$(call layout_env,sgdma_slice) CORNER=$(1) LIBS_CORNER="$(sgdma_slice.$(1))" IN_DB=$(SLICE)/8_route.odb \
 	  VIEWS=$(SLICE)/views $(LAYOUT) -log $(SLICE)/logs/views_$(1).log $(FLOW)/abstract.tcl > /dev/null \
 	  || { tail -30 $(SLICE)/logs/views_$(1).log; exit 1; }
 endef
@@ -202,8 +240,8 @@ runs/sgdma_slice_placed.png: $(SLICE)/5_place.def $(FLOW)/picture.tcl
 # Goals
 # ------------------------------------------------------------------------------
 
-slice: $(SLICE)/6_groute.odb $(SLICE)/pictures/placed.png $(SLICE)/pictures/congestion.png
-top: $(TOP)/6_groute.odb $(TOP)/pictures/placed.png $(TOP)/pictures/congestion.png
+slice: $(SLICE)/final.gds $(SLICE)/synth.v $(SLICE)/6_groute.odb $(SLICE)/pictures/placed.png $(SLICE)/pictures/congestion.png
+top: $(TOP)/final.gds $(TOP)/synth.v $(TOP)/6_groute.odb $(TOP)/pictures/placed.png $(TOP)/pictures/congestion.png
 layout: slice top
 
 # CI: the slice through global placement. Each stage stops on an unconstrained

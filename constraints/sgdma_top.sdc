@@ -190,12 +190,21 @@ if {$scan_clock && $stitched} {
 if {!$scan_clock && $stitched} {
     # Chain inputs, bounded
     set_max_delay 20.0 -ignore_clock_latency -from [get_ports scan_in*]
-    # Chain inputs, no hold check
-    set_false_path -hold -from [get_ports scan_in*]
+    # Chain inputs, no hold check, except in the flow, where the repair must
+    # pad shift hold
+    if {$sdc_mode eq "flow"} {
+        set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
+    } else {
+        set_false_path -hold -from [get_ports scan_in*]
+    }
     # Chain outputs, bounded
     set_max_delay 20.0 -ignore_clock_latency -to [get_ports scan_out*]
-    # Chain outputs, no hold check
-    set_false_path -hold -to [get_ports scan_out*]
+    # Chain outputs, no hold check, except in the flow
+    if {$sdc_mode eq "flow"} {
+        set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+    } else {
+        set_false_path -hold -to [get_ports scan_out*]
+    }
 }
 
 # ------------------------------------------------------------------------------

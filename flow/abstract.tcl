@@ -1,6 +1,7 @@
 # ==============================================================================
 # abstract.tcl
-# Slice timing view for one corner, and its LEF abstract
+# Slice timing view for one corner, from the routed and extracted slice, and
+# its LEF abstract
 # ==============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
@@ -10,8 +11,9 @@ read_db $::env(IN_DB)
 # The constraints leave out the drivers on the pins for views, since a driver
 # would count into every arc of the view
 set sdc_views 1
+set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 set corner $::env(CORNER)
 file mkdir $::env(VIEWS)

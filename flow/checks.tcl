@@ -35,6 +35,7 @@ proc check_constrained_endpoints {} {
         }
     }
     set untimed {}
+    set unread {}
     if {[llength $listed] > 0} {
         set timed [dict create]
         set objects [concat [get_pins -quiet $listed] [get_ports -quiet $listed]]
@@ -44,16 +45,26 @@ proc check_constrained_endpoints {} {
             dict set timed [get_full_name [$end pin]] 1
         }
         foreach pin $listed {
-            if {![dict exists $timed $pin]} {
-                lappend untimed $pin
+            if {[dict exists $timed $pin]} {
+                continue
             }
+            # An input port that reaches no pin is no endpoint: sign-off's
+            # structure check judges it as an unread input
+            set bterm [[block] findBTerm $pin]
+            if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
+                    && [llength [[$bterm getNet] getITerms]] == 0} {
+                lappend unread $pin
+                continue
+            }
+            lappend untimed $pin
         }
     }
     with_output_to_variable clocks {
         check_setup -verbose -no_clock -generated_clocks
     }
     set file [open $::reports/check_setup.txt w]
-    puts $file "timed only by a path delay: [expr {[llength $listed] - [llength $untimed]}]"
+    puts $file "timed only by a path delay: [expr {[llength $listed] - [llength $untimed] - [llength $unread]}]"
+    puts $file "unread inputs: [llength $unread] [lsort $unread]"
     puts $file "unconstrained: [llength $untimed]"
     puts $file [join $untimed "\n"]
     puts $file [string trim $clocks]

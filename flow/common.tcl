@@ -226,3 +226,14 @@ proc write_stage {name} {
 
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/$level/settings.tcl
+if {[file exists $::env(FLOW_DIR)/$level/procs.tcl]} {
+    source $::env(FLOW_DIR)/$level/procs.tcl
+}
+
+# Clock insertion and skew of a stage: latency at the register clock pins of
+# each clock, and the largest skew between registers that a path joins
+proc report_clock_tree_figures {stage} {
+    report_clock_latency -digits 3 > $::reports/${stage}_clock_latency.txt
+    report_clock_skew -setup -digits 3 > $::reports/${stage}_clock_skew.txt
+    report_clock_skew -hold -digits 3 >> $::reports/${stage}_clock_skew.txt
+}

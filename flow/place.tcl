@@ -10,7 +10,7 @@ read_db $::env(IN_DB)
 read_checked_constraints
 tool_hooks place
 set_routing_layers -signal $signal_layers
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use $dont_use
 
 # ------------------------------------------------------------------------------
 # Global placement and scan
@@ -31,6 +31,10 @@ global_placement -timing_driven {*}$routability -density $place_density
 # ports' exceptions matched no path before the stitching, and are read again.
 stitch_scan_chains $scan_chains $scan_band $first_stages
 read_checked_constraints
+
+# Every pin meets a buffer of its own, so that the level outside sees one
+# known load and drive, whatever logic stands behind the pin
+buffer_ports -inputs -outputs
 
 # ------------------------------------------------------------------------------
 # Legalization and repair

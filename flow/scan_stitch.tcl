@@ -187,20 +187,29 @@ proc stitch_scan_chains {chain_count band first_stages} {
                 set net [net_of [$inst findITerm Q]]
             }
 
-            # The output leaves its tie for the last cell
+            # The output leaves its tie for the last cell. Synthesis may have
+            # shared the tied net with other loads: those keep it, under a
+            # name of its own, since a net named as the port would join the
+            # port again when the DEF is read.
             set old [$scan_out getNet]
             if {$old ne "NULL"} {
                 $scan_out disconnect
-                if {[llength [$old getBTerms]] == 0} {
-                    foreach iterm [$old getITerms] {
-                        set driver [$iterm getInst]
-                        if {[string match *tie* [[$driver getMaster] getName]]} {
-                            odb::dbInst_destroy $driver
-                        }
+                set ties {}
+                set loads 0
+                foreach iterm [$old getITerms] {
+                    if {[string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+                        lappend ties [$iterm getInst]
+                    } elseif {[$iterm isInputSignal]} {
+                        incr loads
                     }
-                    if {[llength [$old getITerms]] == 0} {
-                        odb::dbNet_destroy $old
+                }
+                if {$loads == 0 && [llength [$old getBTerms]] == 0} {
+                    foreach tie $ties {
+                        odb::dbInst_destroy $tie
                     }
+                    odb::dbNet_destroy $old
+                } elseif {[$old getName] eq [$scan_out getName]} {
+                    $old rename "scan_out_logic_$chain"
                 }
             }
             $scan_out connect $net

@@ -113,6 +113,13 @@ output_ns = [0.0, 20.0]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# Context SRAMs of the top, which the bench simulates around the slices
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
@@ -121,6 +128,11 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the top's clock multiplexer and reset bypass act on test_mode, and the slice receives their outputs on clk and rst_n"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hw_rsp_tag", "hw_rsp_error", "hr_dat_last"]
+reason = "the top's host arbiter logs write response errors against the tag itself, and the slice counts its own read beats, so it takes only the response's valid and port"
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -57,7 +57,7 @@ set route_adjustments {Metal2 0.45 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 # Metal5 straps sit between two rails: wider ones leave the rails' via
 # stacks to TopMetal1 no room.
 set rail_width      0.44
-set strap_metal5    {width 1.40 pitch 75.60 offset 20.09}
+set strap_metal5    {width 1.40 pitch 75.60 offset 20.79}
 set strap_top1      {width 2.20 pitch 37.80 offset 9.00}
 set sram_via_rows   1
 
@@ -76,7 +76,7 @@ set place_routability 0.70
 # First stages of the synchronizer wrappers, which no chain may end on
 set first_stages      {*stage\[0\]*}
 set setup_margin      0.0
-set hold_margin       0.05
+set hold_margin       0.10
 
 # ------------------------------------------------------------------------------
 # Placement regions
@@ -89,3 +89,25 @@ set bist_raw_registers {u_mbist.rdata_raw*}
 set host_read_region   {200.0 22.68 60.0 100.0}
 set fill_region        {144.0 22.68}
 set fill_pins          {^B_(DIN|ADDR|MEN|WEN|REN)}
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the leaves; the root drives the trunk
+set cts_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer   sg13g2_buf_16
+set cts_cluster_size  8
+set cts_max_skew      0.20
+set cts_ndr           half
+
+# Cells the repairs may not use: clock gates and the hold cell belong to
+# synthesis and scan, and the two-output flop to no one
+set dont_use          {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ------------------------------------------------------------------------------
+# Routing, antennas and fill
+# ------------------------------------------------------------------------------
+
+set diode_cell        sg13g2_antennanp
+set fill_cells        {sg13g2_fill_2 sg13g2_fill_1}

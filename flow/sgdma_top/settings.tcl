@@ -61,4 +61,26 @@ set scan_chains     4
 set scan_band       15.12
 set first_stages    {*stage\[0\]*}
 set setup_margin    0.0
-set hold_margin     0.05
+set hold_margin     0.10
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the leaves; the root drives the trunk
+set cts_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer   sg13g2_buf_16
+set cts_cluster_size  8
+set cts_max_skew      0.30
+set cts_ndr           none
+
+# Cells the repairs may not use: clock gates and the hold cell belong to
+# synthesis and scan, and the two-output flop to no one
+set dont_use          {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ------------------------------------------------------------------------------
+# Routing, antennas and fill
+# ------------------------------------------------------------------------------
+
+set diode_cell        sg13g2_antennanp
+set fill_cells        {sg13g2_fill_2 sg13g2_fill_1}
