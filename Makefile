@@ -241,7 +241,7 @@ runs/sgdma_slice_placed.png: $(SLICE)/5_place.def $(FLOW)/picture.tcl
 # ------------------------------------------------------------------------------
 
 slice: $(SLICE)/final.gds $(SLICE)/synth.v $(SLICE)/6_groute.odb $(SLICE)/pictures/placed.png $(SLICE)/pictures/congestion.png
-top: $(TOP)/final.gds $(TOP)/synth.v $(TOP)/6_groute.odb $(TOP)/pictures/placed.png $(TOP)/pictures/congestion.png
+top: views $(TOP)/final.gds $(TOP)/synth.v $(TOP)/6_groute.odb $(TOP)/pictures/placed.png $(TOP)/pictures/congestion.png
 layout: slice top
 
 # CI: the slice through global placement. Each stage stops on an unconstrained

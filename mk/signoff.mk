@@ -19,7 +19,7 @@ endef
 signoff-slice: $(SLICE)/final.gds $(SLICE)/synth.v
 	$(call signoff_level,sgdma_slice)
 
-signoff-top: signoff-slice $(TOP)/final.gds $(TOP)/synth.v
+signoff-top: signoff-slice views $(TOP)/final.gds $(TOP)/synth.v
 	$(call signoff_level,sgdma_top)
 
 # The project's own checks, which sign-off does not make

@@ -103,6 +103,15 @@ input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 # ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The kit's extra rules run on one core each and take hours at this size; a
+# release of over 10,000 cells leaves them out too
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 

@@ -98,7 +98,7 @@ set fill_pins          {^B_(DIN|ADDR|MEN|WEN|REN)}
 set cts_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer   sg13g2_buf_16
 set cts_cluster_size  8
-set cts_max_skew      0.20
+set cts_max_skew      0.10
 set cts_ndr           half
 
 # Cells the repairs may not use: clock gates and the hold cell belong to

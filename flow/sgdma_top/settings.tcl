@@ -71,7 +71,7 @@ set hold_margin     0.10
 set cts_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer   sg13g2_buf_16
 set cts_cluster_size  8
-set cts_max_skew      0.30
+set cts_max_skew      0.10
 set cts_ndr           none
 
 # Cells the repairs may not use: clock gates and the hold cell belong to
