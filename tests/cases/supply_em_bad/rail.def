@@ -1,0 +1,45 @@
+# ==============================================================================
+# rail.def
+# One row fed by one via from a pin
+# ==============================================================================
+
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN rail ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 59520 6000 ) ;
+
+ROW ROW_0 CoreSite 0 1000 N DO 124 BY 1 STEP 480 0 ;
+
+VIAS 1 ;
+- via1_2_2200_440_1_5_410_410 + VIARULE via1Array + CUTSIZE 190 190 + LAYERS Metal1 Via1 Metal2
+  + CUTSPACING 220 220 + ENCLOSURE 50 125 5 50 + ROWCOL 1 5 ;
+END VIAS
+
+COMPONENTS 4 ;
+- u_load_0 sg13g2_buf_16 + PLACED ( 7680 1000 ) N ;
+- u_load_1 sg13g2_buf_16 + PLACED ( 20640 1000 ) N ;
+- u_load_2 sg13g2_buf_16 + PLACED ( 33600 1000 ) N ;
+- u_load_3 sg13g2_buf_16 + PLACED ( 46560 1000 ) N ;
+END COMPONENTS
+
+PINS 2 ;
+- VDD + NET VDD + DIRECTION INOUT + USE POWER
+  + LAYER Metal2 ( -1100 -500 ) ( 1100 500 ) + FIXED ( 1100 5500 ) N ;
+- VSS + NET VSS + DIRECTION INOUT + USE GROUND
+  + LAYER Metal2 ( -1100 -500 ) ( 1100 500 ) + FIXED ( 4100 500 ) N ;
+END PINS
+
+SPECIALNETS 2 ;
+- VDD ( * VDD ) + USE POWER
+  + ROUTED Metal1 440 + SHAPE FOLLOWPIN ( 0 4780 ) ( 59520 4780 )
+    NEW Metal2 2200 + SHAPE STRIPE ( 1100 4000 ) ( 1100 6000 )
+    NEW Metal1 0 + SHAPE STRIPE ( 1100 4780 ) via1_2_2200_440_1_5_410_410 ;
+- VSS ( * VSS ) + USE GROUND
+  + ROUTED Metal1 440 + SHAPE FOLLOWPIN ( 0 1000 ) ( 59520 1000 )
+    NEW Metal2 2200 + SHAPE STRIPE ( 4100 0 ) ( 4100 1800 )
+    NEW Metal1 0 + SHAPE STRIPE ( 4100 1000 ) via1_2_2200_440_1_5_410_410 ;
+END SPECIALNETS
+
+END DESIGN
