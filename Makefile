@@ -229,12 +229,19 @@ $(eval $(call picture,sgdma_slice,$(SLICE)/5_place.def,$(SLICE)/pictures/placed.
 $(eval $(call picture,sgdma_slice,$(SLICE)/6_groute.def,$(SLICE)/pictures/congestion.png,congestion))
 $(eval $(call picture,sgdma_top,$(TOP)/5_place.def,$(TOP)/pictures/placed.png,layout))
 $(eval $(call picture,sgdma_top,$(TOP)/6_groute.def,$(TOP)/pictures/congestion.png,congestion))
-pictures: $(SLICE)/pictures/placed.png $(SLICE)/pictures/congestion.png $(TOP)/pictures/placed.png $(TOP)/pictures/congestion.png
+$(eval $(call picture,sgdma_slice,$(SLICE)/final.def,$(SLICE)/pictures/routed.png,layout))
+$(eval $(call picture,sgdma_top,$(TOP)/final.def,$(TOP)/pictures/routed.png,layout))
+pictures: $(SLICE)/pictures/routed.png $(TOP)/pictures/routed.png $(SLICE)/pictures/placed.png $(SLICE)/pictures/congestion.png $(TOP)/pictures/placed.png $(TOP)/pictures/congestion.png
 
 # The README's picture: the placed slice at 2 um a pixel, committed in runs/
 runs/sgdma_slice_placed.png: $(SLICE)/5_place.def $(FLOW)/picture.tcl
 	DEF=$< PICTURE=$@ KIND=layout PICTURE_RESOLUTION=2 TECH_LEF=$(TECH_LEF) CELL_LEFS="$(sgdma_slice.lefs)" \
 	  $(PICTURE) -log $(BUILD)/sgdma_slice/logs/picture_readme.log $(FLOW)/picture.tcl > /dev/null
+
+# The routed top for the README, at 8 um a pixel
+runs/sgdma_top_routed.png: $(TOP)/final.def $(FLOW)/picture.tcl
+	DEF=$< PICTURE=$@ KIND=layout PICTURE_RESOLUTION=8 TECH_LEF=$(TECH_LEF) CELL_LEFS="$(sgdma_top.lefs)" \
+	  $(PICTURE) -log $(BUILD)/sgdma_top/logs/picture_readme.log $(FLOW)/picture.tcl > /dev/null
 
 # ------------------------------------------------------------------------------
 # Goals

@@ -394,13 +394,15 @@ with the following rules:
 Each port keeps ``TRACKER_DEPTH`` entries, 8 in this design (8 to 20 are
 accepted), so a slice has 32. A frame or request is matched by tag, and by
 start at or below its offset and end above it, against every entry of its
-port. An entry holds the fields below.
+port, and by direction, so that a frame never meets an entry that a transfer
+request of the same tag filled. An entry holds the fields below.
 
 =========================  ====
 Field                      Bits
 =========================  ====
 valid                      1
 tag                        8
+direction                  1
 generation                 2
 start offset               32
 end offset                 32
@@ -410,7 +412,7 @@ bytes not yet moved        32
 current                    1
 locked                     1
 use order                  4
-Total                      185
+Total                      186
 =========================  ====
 
 The bytes of a host burst count as moved when its request is sent. The
@@ -715,9 +717,9 @@ the hierarchy.
 --------------
 
 The plan's estimate of 476,000 um2 of slice cells (17,000 cells, with 32
-tracker entries of 145 bits) was made before the tracker entry grew to 185
-bits for ``next``, the lock and the use order. The first synthesis of the
-full RTL replaced it. The table below gives the cell counts of the slice at
+tracker entries of 145 bits) was made before the tracker entry grew to 186
+bits for ``next``, the lock, the use order and the direction. The first
+synthesis of the full RTL replaced it. The table below gives the cell counts of the slice at
 three tracker depths, at the slow corner and a 7.407 ns clock. Counts leave
 out buffers and ties.
 
