@@ -33,9 +33,6 @@ OWN_LIMIT_SHARE       := 0.35
 OWN_LEVEL_DROP_PCT    := 1.0
 OWN_TOTAL_DROP_PCT    := 2.0
 
-# Toggles of every net in a cycle under the peak workload, an estimate
-OWN_ACTIVITY          := 0.2
-
 # ------------------------------------------------------------------------------
 # Views by level and corner
 # ------------------------------------------------------------------------------
@@ -54,9 +51,6 @@ own.sgdma_top.blocks     := sgdma_slice $(call own_dir,sgdma_slice)/sgdma_slice.
 # drawn with its own measured power
 own.sgdma_slice.typ      := $(call own_libs,TYP)
 own.sgdma_top.typ        := $(call own_libs,TYP) $(OWN_INPUTS)/sgdma_slice/views/sgdma_slice_typ.lib
-
-own.sgdma_slice.static   := rst_n test_mode scan_en mbist_start
-own.sgdma_top.static     := rst_n reg_rst_n trst_n test_mode scan_en
 
 # The slice's supply pins take the top's TopMetal2 straps of each rail every
 # 60 um. The top's rails enter at the taps of its sign-off configuration, each
@@ -169,13 +163,35 @@ check-utilization: $(OWN_INPUTS)/sgdma_slice/8_route.odb
 	  exit $$status
 
 # ------------------------------------------------------------------------------
+# Workload activity
+# ------------------------------------------------------------------------------
+
+# The simulator dumps the whole design over the workload window, and each
+# level's copy is renamed onto its final netlist's pins. The slices see the
+# same traffic on other ports, so every copy is kept and the slice is judged
+# at the one that draws most.
+
+OWN_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
+own_dump    = $(ACTIVITY_DIR)/$(1).vcd
+
+own.sgdma_slice.activity := $(foreach copy,$(OWN_SLICES),$(copy) $(call own_dump,$(copy)))
+own.sgdma_top.activity   := top $(call own_dump,top)
+
+$(foreach copy,$(OWN_SLICES) top,$(call own_dump,$(copy))) &: $(ACTIVITY_VCD) scripts/activity/netlist_vcd.py \
+    $(OWN_INPUTS)/sgdma_slice/final.v $(OWN_INPUTS)/sgdma_top/final.v
+	python3 scripts/activity/netlist_vcd.py --vcd $(ACTIVITY_VCD) --liberty $(own.sgdma_top.typ) \
+	    $(foreach copy,$(OWN_SLICES),--level $(ACTIVITY_SCOPE).$(copy) $(OWN_INPUTS)/sgdma_slice/final.v sgdma_slice $(call own_dump,$(copy))) \
+	    --level $(ACTIVITY_SCOPE) $(OWN_INPUTS)/sgdma_top/final.v sgdma_top $(call own_dump,top)
+	@for copy in $(OWN_SLICES) top; do grep -E '^(scope|registers|ports)' $(ACTIVITY_DIR)/$$copy.vcd.summary | tr '\n' ' '; echo; done
+
+# ------------------------------------------------------------------------------
 # Supply current density and static drop
 # ------------------------------------------------------------------------------
 
 # $(1) level, $(2) script, $(3) report, $(4) log, $(5) folder of the grid's files
 own_supply_session = DB=$(OWN_INPUTS)/$(1)/8_route.odb TECH_LEF=$(TECH_LEF) LIBS="$(own.$(1).typ)" \
     SPEF=$(call own_dir,$(1))/$(1).spef SDCS="$(call own_sdcs,$(1),func)" \
-    ACTIVITY=$(OWN_ACTIVITY) STATIC_INPUTS="$(own.$(1).static)" SOURCES="$(own.$(1).sources)" \
+    ACTIVITY="$(own.$(1).activity)" SOURCES="$(own.$(1).sources)" \
     SUPPLY_VOLTAGE=$(OWN_SUPPLY_VOLTAGE) POWER_SCALE=$(OWN_POWER_SCALE) OUTPUT_DIR=$(5) REPORT=$(3) \
     $(if $(filter sgdma_top,$(1)),BLOCK_POWER="sgdma_slice $(call own_dir,sgdma_slice)/$(basename $(notdir $(2)))/power.txt") \
     LIMIT_SHARE=$(OWN_LIMIT_SHARE) LOWER_REPORT=$(own.$(1).lower_ir) \
@@ -185,6 +201,7 @@ own_supply_session = DB=$(OWN_INPUTS)/$(1)/8_route.odb TECH_LEF=$(TECH_LEF) LIBS
 # The top draws each slice's power as measured at the slice, so the slice
 # runs first
 own_supply_inputs = $(call own_spefs,$(OWN_LEVELS)) $(foreach level,$(OWN_LEVELS),$(OWN_INPUTS)/$(level)/8_route.odb) \
+    $(foreach level,$(OWN_LEVELS),$(filter %.vcd,$(own.$(level).activity))) \
     $(if $(filter sgdma_top,$(OWN_LEVELS)),$(OWN_INPUTS)/sgdma_slice/views/sgdma_slice_typ.lib)
 
 define own_supply_check

@@ -23,23 +23,11 @@ proc microns {value} {
 # Workload activity
 # ------------------------------------------------------------------------------
 
-# Every net toggles ACTIVITY times a cycle and every clock at its frequency.
-# The peak workload moves random data through each slice every cycle, so the
-# figure is set above the usual 0.1. It is an estimate: the timer does not
-# carry activity through the scan flip-flops, so a propagated figure would
-# leave most registers still. Resets and test inputs hold still.
-set power_basis "fixed powers"
-if {[info exists ::env(SDCS)]} {
-    set power_basis "an estimate, every net [setting ACTIVITY] toggles a cycle"
-    read_parasitics
-    read_mode_constraints
-    set_power_activity -global -activity [setting ACTIVITY] -duty 0.5
-    set static [get_ports -quiet [setting STATIC_INPUTS]]
-    if {[llength $static] > 0} {
-        set_power_activity -input_ports $static -activity 0.0 -duty 1.0
-    }
-}
-
+# ACTIVITY pairs a name with a dump of the workload window renamed onto this
+# level's pins, one for each copy of the level in the design. The timer
+# carries the dumped registers and ports through the logic. The level is
+# judged at the copy that draws most, and each copy's figure is kept for
+# the level above.
 proc design_power {} {
     with_output_to_variable text {
         report_power -digits 6
@@ -50,24 +38,82 @@ proc design_power {} {
     return $watts
 }
 
-set own_power [design_power]
+proc annotated_share {} {
+    with_output_to_variable text {
+        report_activity_annotation
+    }
+    if {![regexp -line {^vcd\s+(\d+)} $text -> dumped]} {
+        error "no pin took its activity from the dump"
+    }
+    if {![regexp -line {^unannotated\s+(\d+)} $text -> left]} {
+        set left 0
+    }
+    return [list $dumped [expr {$dumped + $left}]]
+}
+
+# The renaming writes how many of the level's registers it found
+proc dumped_registers {dump} {
+    set channel [open $dump.summary]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^registers\s+(\d+)} $text -> registers]
+            || ![regexp -line {^registers_mapped\s+(\d+)} $text -> mapped]} {
+        error "$dump.summary gives no register count"
+    }
+    return "$mapped of $registers"
+}
+
+set power_basis "fixed powers"
+set own_power   0.0
+set copy_powers {}
+if {[info exists ::env(SDCS)]} {
+    read_parasitics
+    read_mode_constraints
+    set copies {}
+    set chosen ""
+    foreach {copy dump} [setting ACTIVITY] {
+        read_vcd -scope netlist $dump
+        lassign [annotated_share] dumped pins
+        set watts [design_power]
+        lappend copy_powers $copy $watts
+        lappend copies [format "%s %.2f mW" $copy [expr {$watts * 1e3}]]
+        if {$watts > $own_power} {
+            set own_power $watts
+            set chosen $dump
+            set power_basis [format "workload dump of %s, %s registers and %d of %d pins annotated" \
+                $copy [dumped_registers $dump] $dumped $pins]
+        }
+    }
+    if {[llength $copy_powers] == 0} {
+        error "ACTIVITY names no dump"
+    }
+    if {[llength $copies] > 1} {
+        append power_basis ", copies: [join $copies {, }]"
+
+        # The grid takes each cell's power from the activity read last
+        read_vcd -scope netlist $chosen
+    }
+}
 
 # A hardened block's cells are not in this database, so each instance draws
-# the power measured at the block's own level, spread over its supply pins
+# the power measured for it at the block's own level, spread over its supply
+# pins
 set block_power 0.0
 if {[info exists ::env(BLOCK_POWER)]} {
     foreach {module file} $::env(BLOCK_POWER) {
         set channel [open $file]
         set text [read $channel]
         close $channel
-        if {![regexp -line {^total_power_w\s+(\S+)$} $text -> watts]} {
-            error "$file holds no total_power_w line"
-        }
         foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] eq $module} {
-                set_pdnsim_inst_power -inst [$inst getName] -power $watts
-                set block_power [expr {$block_power + $watts}]
+            if {[[$inst getMaster] getName] ne $module} {
+                continue
             }
+            set name [$inst getName]
+            if {![regexp -line "^copy_power_w\\s+[string map {. \\.} $name]\\s+(\\S+)$" $text -> watts]} {
+                error "$file holds no power for $name"
+            }
+            set_pdnsim_inst_power -inst $name -power $watts
+            set block_power [expr {$block_power + $watts}]
         }
     }
 }
@@ -89,6 +135,9 @@ set channel [open $output_dir/power.txt w]
 puts $channel [format "%-16s %12.6f" own_power_w $own_power]
 puts $channel [format "%-16s %12.6f" block_power_w $block_power]
 puts $channel [format "%-16s %12.6f" total_power_w $total_power]
+foreach {copy watts} $copy_powers {
+    puts $channel [format "%-16s %-10s %12.6f" copy_power_w $copy $watts]
+}
 close $channel
 
 # ------------------------------------------------------------------------------
