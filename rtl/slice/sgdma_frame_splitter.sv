@@ -583,10 +583,19 @@ module sgdma_frame_splitter (
         .gated_clk (out_clock)
     );
 
+    // Last and error are control outputs, known from reset on
+    always_ff @(posedge out_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            tx_last  <= 1'b0;
+            tx_error <= 1'b0;
+        end else begin
+            tx_last  <= take_last;
+            tx_error <= take_last && frame_error[tx_slot];
+        end
+    end
+
     always_ff @(posedge out_clock) begin
         tx_data    <= buffer_read_data;
-        tx_last    <= take_last;
-        tx_error   <= take_last && frame_error[tx_slot];
         tx_tag     <= frame_tag[tx_slot];
         tx_request <= frame_request[tx_slot];
         tx_offset  <= frame_offset[tx_slot];
@@ -784,10 +793,17 @@ module sgdma_frame_splitter (
         end
     end
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            xdone_error <= 1'b0;
+        end else if (complete) begin
+            xdone_error <= record_error[record_head] || record_abort[record_head];
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (complete) begin
-            xdone_tag   <= record_tag[record_head];
-            xdone_error <= record_error[record_head] || record_abort[record_head];
+            xdone_tag <= record_tag[record_head];
         end
     end
 

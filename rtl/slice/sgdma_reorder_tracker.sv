@@ -553,6 +553,7 @@ module sgdma_reorder_tracker #(
     logic [DEPTH-1:0] claim_vector;
     logic [DEPTH-1:0] evict_vector;
     logic [DEPTH-1:0] invalidate_vector;
+    logic             walk_moved;
     logic [DEPTH-1:0] retired_held;
 
     assign static_write      = fill_write ? fill_vector : '0;
@@ -561,8 +562,12 @@ module sgdma_reorder_tracker #(
     assign evict_vector      = t1_evict ? victim : '0;
     assign invalidate_vector = (t2_valid && t2_kind == KIND_INVALIDATE) ? t2_vector : '0;
 
-    // The tag's old current element stops being current once a walk covers the offset
-    assign retired_held = (walk_finish && !rsp_error) ? walk_record_held[waiter] : '0;
+    // The first good response of a walk puts the tag's old current element
+    // behind the walk position, before the response asks for room. Kept
+    // current and locked to the last response, a finished element would
+    // hold an entry that the walk's own elements need.
+    assign walk_moved   = rsp_valid && has_waiter && !rsp_error;
+    assign retired_held = walk_moved ? walk_record_held[waiter] : '0;
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
 
@@ -668,6 +673,8 @@ module sgdma_reorder_tracker #(
         end
 
         logic             record_clock;
+        logic             held_clock;
+        logic             held_release;
         logic [7:0]       tag_q;
         logic [31:0]      offset_q;
         logic [10:0]      limit_q;
@@ -686,7 +693,20 @@ module sgdma_reorder_tracker #(
             tag_q    <= t1_tag;
             offset_q <= t1_offset;
             limit_q  <= t1_limit;
-            held_q   <= held_vector;
+        end
+
+        // The held entries are released once the walk has moved on
+        assign held_release = walk_moved && (waiter == c);
+
+        sgdma_clock_gate u_held_gate (
+            .clk       (clk),
+            .enable    (lookup_grant[c] || held_release),
+            .scan_en   (scan_en),
+            .gated_clk (held_clock)
+        );
+
+        always_ff @(posedge held_clock) begin
+            held_q <= lookup_grant[c] ? held_vector : '0;
         end
 
         assign walk_record_tag[c]    = tag_q;
@@ -717,5 +737,17 @@ module sgdma_reorder_tracker #(
             end
         end
     end
+
+    // =========================================================================
+    // Protocol checks
+    // =========================================================================
+
+    // A walk's first good response leaves none of the entries it held current
+    walk_moves_current : assert property (@(posedge clk)
+        walk_moved |=> ((entry_valid & entry_current & $past(walk_record_held[waiter] & ~static_write)) == '0));
+
+    // Nothing stays locked once the walk has moved on
+    walk_releases_held : assert property (@(posedge clk)
+        walk_moved |=> (locked == '0));
 
 endmodule

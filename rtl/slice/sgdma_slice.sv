@@ -346,6 +346,7 @@ module sgdma_slice #(
     logic [1:0]          ack_valid;
     logic [1:0][7:0]     ack_tag;
     logic [1:0]          ack_ready;
+    logic [1:0]          tag_closing;
     logic [5:0]          error_valid;
     logic [5:0][7:0]     error_tag;
     logic [5:0][3:0]     error_cause;
@@ -616,6 +617,7 @@ module sgdma_slice #(
             .abort            (command_is_abort),
             .tag              (command_current),
             .busy             (|command_busy),
+            .closing          (tag_closing[p]),
             .invalidate_valid (invalidate_valid),
             .invalidate_done  (invalidate_done),
             .ack_valid        (ack_valid[p]),
@@ -748,6 +750,7 @@ module sgdma_slice #(
         .ack_valid             (ack_valid),
         .ack_tag               (ack_tag),
         .ack_ready             (ack_ready),
+        .tag_closing           (tag_closing),
         .error_valid           (error_valid),
         .error_tag             (error_tag),
         .error_cause           (error_cause),

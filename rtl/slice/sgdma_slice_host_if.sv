@@ -141,6 +141,7 @@ module sgdma_slice_host_if (
     input  logic [1:0]              ack_valid,
     input  logic [1:0][7:0]         ack_tag,
     output logic [1:0]              ack_ready,
+    input  logic [1:0]              tag_closing,
 
     // Error sources: index 3p for inbound, 3p+1 outbound, 3p+2 tracker
     input  logic [5:0]              error_valid,
@@ -421,7 +422,15 @@ module sgdma_slice_host_if (
     always_ff @(posedge data_clock) begin
         hw_dat_data <= aligned;
         hw_dat_strb <= strobe;
-        hw_dat_last <= beat_last;
+    end
+
+    // Last is a control output, known from reset on
+    always_ff @(posedge data_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            hw_dat_last <= 1'b0;
+        end else begin
+            hw_dat_last <= beat_last;
+        end
     end
 
     // Write responses
@@ -515,6 +524,7 @@ module sgdma_slice_host_if (
     // =========================================================================
 
     logic [1:0] walk_free;
+    logic [1:0] walk_closed;
     logic [1:0] walk_ok;
     logic       element_load;
     logic       element_turn;
@@ -522,14 +532,25 @@ module sgdma_slice_host_if (
     logic       retire_pick;
     logic       take_walk;
     logic       take_retire;
+    logic       walk_pending;
+    logic [7:0] walk_pending_tag;
+    logic       walk_pending_port;
+    logic       walk_done;
 
     // One walk in flight per slice. The top keeps a second walk of the slice
     // in its one input place until the first has finished, and a retire
     // queued behind it could then never make the room that the first walk's
-    // elements need.
+    // elements need. A walk that its port gave up is still in flight until
+    // its last response has been dropped here.
+    //
+    // A tag that its port is closing sends no walk until the top has taken
+    // the acknowledge. A later walk could otherwise reach the top first and
+    // fill an entry with the old I/O's element after the port's purge.
     for (genvar p = 0; p < 2; p++) begin : g_walk_guard
-        assign walk_free[p] = (walk_busy == 4'b0000);
-        assign walk_ok[p]   = walk_valid[p] && walk_free[p];
+        assign walk_free[p]   = (walk_busy == 4'b0000) && !walk_pending;
+        assign walk_closed[p] = (tag_closing[p] && (walk_tag[p] == ack_tag[p])) ||
+                                (el_ack_valid && (el_ack_port == 1'(p)) && (el_ack_tag == walk_tag[p]));
+        assign walk_ok[p]     = walk_valid[p] && walk_free[p] && !walk_closed[p];
     end
 
     // Walks go first, because a frame waits on each
@@ -568,6 +589,24 @@ module sgdma_slice_host_if (
         .scan_en   (scan_en),
         .gated_clk (element_clock)
     );
+
+    // Walk in flight, from its request to the pop of its last response
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            walk_pending <= 1'b0;
+        end else if (take_walk) begin
+            walk_pending <= 1'b1;
+        end else if (walk_done) begin
+            walk_pending <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge element_clock) begin
+        if (take_walk) begin
+            walk_pending_tag  <= walk_tag[walk_pick];
+            walk_pending_port <= walk_pick;
+        end
+    end
 
     always_ff @(posedge element_clock) begin
         if (take_walk) begin
@@ -623,6 +662,8 @@ module sgdma_slice_host_if (
     assign rsp_valid[0] = response_head_valid && !response_head_port;
     assign rsp_valid[1] = response_head_valid && response_head_port;
 
+    assign walk_done = response_head_valid && ((|rsp_take) || hold) && rsp_last;
+
     // =========================================================================
     // Tag commands and acknowledgements
     // =========================================================================
@@ -630,6 +671,7 @@ module sgdma_slice_host_if (
     logic        command_head_valid;
     logic [9:0]  command_head;
     logic        command_port;
+    logic [1:0]  ack_offer;
     logic        ack_load;
     logic        ack_pick;
 
@@ -652,8 +694,24 @@ module sgdma_slice_host_if (
     assign command_valid[0] = command_head_valid && !command_port;
     assign command_valid[1] = command_head_valid && command_port;
 
-    assign ack_load     = (|ack_valid) && (!el_ack_valid || el_ack_ready);
-    assign ack_pick     = !ack_valid[0];
+    // An acknowledge leaves once the top has taken every walk and retire of
+    // its tag that the port sent, and the last response of its walk is in.
+    // The top's request register is empty while it is ready, so whatever
+    // the slice sent before has entered the top's pipeline ahead of the
+    // acknowledge.
+    for (genvar p = 0; p < 2; p++) begin : g_ack_offer
+        logic walk_ahead;
+        logic request_ahead;
+        logic retire_ahead;
+
+        assign walk_ahead    = walk_pending && (walk_pending_port == 1'(p)) && (walk_pending_tag == ack_tag[p]);
+        assign request_ahead = el_req_valid && (el_req_port == 1'(p)) && (el_req_tag == ack_tag[p]);
+        assign retire_ahead  = retire_valid[p] && (retire_tag[p] == ack_tag[p]);
+        assign ack_offer[p]  = ack_valid[p] && el_req_ready && !walk_ahead && !request_ahead && !retire_ahead;
+    end
+
+    assign ack_load     = (|ack_offer) && (!el_ack_valid || el_ack_ready);
+    assign ack_pick     = !ack_offer[0];
     assign ack_ready[0] = ack_load && !ack_pick;
     assign ack_ready[1] = ack_load && ack_pick;
 
@@ -720,5 +778,20 @@ module sgdma_slice_host_if (
 
     assign host_idle = (queue_valid == 2'b00) && !hw_req_valid && !hr_req_valid &&
                        !stage1_valid && !stage2_valid && !hw_dat_valid;
+
+    // =========================================================================
+    // Protocol checks
+    // =========================================================================
+
+    // An acknowledge waiting for the top has no walk of its tag in flight
+    ack_after_walk : assert property (@(posedge clk)
+        (el_ack_valid && walk_pending) |-> !((walk_pending_tag == el_ack_tag) && (walk_pending_port == el_ack_port)));
+
+    // and no walk or retire of its tag still to be taken by the top
+    ack_after_requests : assert property (@(posedge clk)
+        (el_ack_valid && el_req_valid) |-> !((el_req_tag == el_ack_tag) && (el_req_port == el_ack_port)));
+
+    ack_after_retires : assert property (@(posedge clk)
+        el_ack_valid |-> !(retire_valid[el_ack_port] && (retire_tag[el_ack_port] == el_ack_tag)));
 
 endmodule

@@ -18,6 +18,7 @@ module sgdma_tag_control (
     output logic       abort,
     output logic [7:0] tag,
     input  logic       busy,
+    output logic       closing,
 
     // Tracker entries of the tag
     output logic       invalidate_valid,
@@ -42,6 +43,10 @@ module sgdma_tag_control (
     assign active           = (state != IDLE);
     assign invalidate_valid = (state == PURGE);
     assign ack_valid        = (state == ACK);
+
+    // The tag takes no new walk from the purge on, except while an end still
+    // drains the frames that were accepted before it
+    assign closing = active && (abort || (state != DRAIN));
 
     // An abort clears the entries first, so that no new frame of the tag
     // hits, then waits for what is in flight. An end waits first and clears

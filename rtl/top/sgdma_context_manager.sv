@@ -219,6 +219,7 @@ module sgdma_context_manager
     logic [255:0]      tag_valid;
     logic [255:0]      tag_ending;
     logic [255:0]      tag_aborting;
+    logic [255:0]      tag_acknowledged;
     logic [255:0]      tag_busy;
     logic [255:0][1:0] tag_gen;
 
@@ -665,14 +666,16 @@ module sgdma_context_manager
     logic       live_valid;
     logic       live_ending;
     logic       live_aborting;
+    logic       live_acknowledged;
     logic [1:0] live_gen;
     logic       live_busy;
 
-    assign live_busy     = tag_busy[check_tag];
-    assign live_valid    = tag_valid[check_tag];
-    assign live_ending   = tag_ending[check_tag];
-    assign live_aborting = tag_aborting[check_tag];
-    assign live_gen      = tag_gen[check_tag];
+    assign live_busy         = tag_busy[check_tag];
+    assign live_valid        = tag_valid[check_tag];
+    assign live_ending       = tag_ending[check_tag];
+    assign live_aborting     = tag_aborting[check_tag];
+    assign live_acknowledged = tag_acknowledged[check_tag];
+    assign live_gen          = tag_gen[check_tag];
 
     // Walk classification, where the stored end offset makes the cover check a compare
     logic       port_match;
@@ -744,6 +747,7 @@ module sgdma_context_manager
     logic end_accept;
     logic abort_accept;
     logic ack_effective;
+    logic ack_final;
     logic finish_good;
     logic reread_good;
 
@@ -751,6 +755,7 @@ module sgdma_context_manager
     assign end_accept    = live_valid && !live_ending;
     assign abort_accept  = live_valid && !live_aborting;
     assign ack_effective = live_valid && (live_ending || live_aborting) && (raw.port == {check_slice, check_port});
+    assign ack_final     = !(live_ending && live_aborting && !live_acknowledged);
     assign finish_good   = (fetch_finish_cause == ERR_NONE) && snapshot_match;
     assign reread_good   = snapshot_match;
 
@@ -843,25 +848,31 @@ module sgdma_context_manager
     logic       next_valid;
     logic       next_ending;
     logic       next_aborting;
+    logic       next_acknowledged;
     logic [1:0] next_gen;
     logic       next_busy;
     logic       state_event;
 
-    // Busy marks a forward walk from its queue entry to its finish
+    // Busy marks a forward walk from its queue entry to its finish. An abort
+    // that follows an end leaves two acknowledges to come. The first is only
+    // counted, and ending and aborting stay set until the second, so that no
+    // command or start is accepted in between.
     always_comb begin
-        state_write   = 1'b0;
-        next_valid    = live_valid;
-        next_ending   = live_ending;
-        next_aborting = live_aborting;
-        next_gen      = live_gen;
-        next_busy     = live_busy;
+        state_write       = 1'b0;
+        next_valid        = live_valid;
+        next_ending       = live_ending;
+        next_aborting     = live_aborting;
+        next_acknowledged = live_acknowledged;
+        next_gen          = live_gen;
+        next_busy         = live_busy;
 
         if (is_start && start_accept) begin
-            state_write   = 1'b1;
-            next_valid    = 1'b1;
-            next_ending   = 1'b0;
-            next_aborting = 1'b0;
-            next_gen      = live_gen + 2'd1;
+            state_write       = 1'b1;
+            next_valid        = 1'b1;
+            next_ending       = 1'b0;
+            next_aborting     = 1'b0;
+            next_acknowledged = 1'b0;
+            next_gen          = live_gen + 2'd1;
         end else if (is_end && end_accept) begin
             state_write = 1'b1;
             next_ending = 1'b1;
@@ -870,12 +881,13 @@ module sgdma_context_manager
             next_aborting = 1'b1;
         end else if (is_ack && ack_effective) begin
             state_write = 1'b1;
-            if (live_ending && live_aborting) begin
-                next_ending = 1'b0;
+            if (ack_final) begin
+                next_valid        = 1'b0;
+                next_ending       = 1'b0;
+                next_aborting     = 1'b0;
+                next_acknowledged = 1'b0;
             end else begin
-                next_valid    = 1'b0;
-                next_ending   = 1'b0;
-                next_aborting = 1'b0;
+                next_acknowledged = 1'b1;
             end
         end else if (is_walk && walk_forward) begin
             state_write = 1'b1;
@@ -886,14 +898,15 @@ module sgdma_context_manager
         end
     end
 
-    // Only start, abort and acknowledge disturb a walk. An end drains the
-    // tag through its port, which still needs the walks of accepted frames.
-    assign state_event = state_write && (is_start || is_abort || is_ack) && walk_active && (check_tag == walk.tag);
+    // Only start, abort and the last acknowledge disturb a walk. An end
+    // drains the tag through its port, which still needs the walks of
+    // accepted frames.
+    assign state_event = state_write && (is_start || is_abort || (is_ack && ack_final)) && walk_active && (check_tag == walk.tag);
 
     // One gated clock per tag for its state
     for (genvar t = 0; t < 256; t++) begin : g_tag
         logic       state_clk;
-        logic [5:0] state;
+        logic [6:0] state;
 
         sgdma_clock_gate u_state_gate (
             .clk       (clk),
@@ -906,15 +919,16 @@ module sgdma_context_manager
             if (!rst_n) begin
                 state <= '0;
             end else begin
-                state <= {next_busy, next_gen, next_aborting, next_ending, next_valid};
+                state <= {next_acknowledged, next_busy, next_gen, next_aborting, next_ending, next_valid};
             end
         end
 
-        assign tag_valid[t]    = state[0];
-        assign tag_ending[t]   = state[1];
-        assign tag_aborting[t] = state[2];
-        assign tag_gen[t]      = state[4:3];
-        assign tag_busy[t]     = state[5];
+        assign tag_valid[t]        = state[0];
+        assign tag_ending[t]       = state[1];
+        assign tag_aborting[t]     = state[2];
+        assign tag_gen[t]          = state[4:3];
+        assign tag_busy[t]         = state[5];
+        assign tag_acknowledged[t] = state[6];
     end
 
     // =========================================================================
@@ -1195,7 +1209,7 @@ module sgdma_context_manager
             done_valid  <= 1'b0;
         end else begin
             error_valid <= (check_cause != ERR_NONE);
-            done_valid  <= is_ack && ack_effective && !(live_ending && live_aborting);
+            done_valid  <= is_ack && ack_effective && ack_final;
         end
     end
 
@@ -1213,5 +1227,45 @@ module sgdma_context_manager
     end
 
     assign idle = !access_valid && !check_valid && queue_empty && !walk_active;
+
+    // =========================================================================
+    // Protocol checks
+    // =========================================================================
+
+    // A dropped walk writes nothing back and ends in one error response
+    walk_drop_no_write : assert property (@(posedge clk)
+        (is_finish && write_enable) |-> (live_valid && !live_aborting && (live_gen == walk.gen)));
+
+    walk_drop_last_error : assert property (@(posedge clk)
+        (is_finish && !snapshot_match) |-> (check_response && check_response_error && !write_enable));
+
+    walk_drop_no_element : assert property (@(posedge clk)
+        fetch_response_taken |-> (walk_active && !walk_disturbed));
+
+    // An acknowledge comes after the last response of its port's walk
+    ack_after_walk : assert property (@(posedge clk)
+        is_ack |-> !(walk_active && (walk.tag == check_tag)) && !(!queue_empty && (queue_head.tag == check_tag)));
+
+    // A retire is taken before its port's acknowledge, so it always finds
+    // its own I/O
+    retire_in_io : assert property (@(posedge clk)
+        is_retire |-> (live_valid && (check_gen == live_gen)));
+
+    // Every acknowledge answers an outstanding command, and only the last one
+    // clears the tag and writes the done log
+    ack_expected : assert property (@(posedge clk)
+        is_ack |-> ack_effective);
+
+    ack_first_keeps_tag : assert property (@(posedge clk)
+        (is_ack && !ack_final) |-> (next_valid && next_ending && next_aborting && next_acknowledged));
+
+    ack_first_no_done : assert property (@(posedge clk)
+        (is_ack && !ack_final) |=> !done_valid);
+
+    // A retire holds its tag from its grant to its write-back
+    retire_serialized : assert property (@(posedge clk)
+        (issue_valid && ((issue_op == OP_WALK) || (issue_op == OP_RETIRE) || (issue_op == OP_REREAD))) |->
+            !(access_valid && (access_op == OP_RETIRE) && (access_tag == issue_tag)) &&
+            !(check_valid && (check_op == OP_RETIRE) && (check_tag == issue_tag)));
 
 endmodule

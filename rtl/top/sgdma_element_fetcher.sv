@@ -122,9 +122,14 @@ module sgdma_element_fetcher
                     end
                 end
 
+                // A walk disturbed while its read is in flight ends with
+                // TAG_STATE once the read returns, whatever the element holds
                 WAIT: begin
                     if (read_data_valid) begin
-                        if (read_error) begin
+                        if (walk_disturbed) begin
+                            state        <= FINISH;
+                            finish_cause <= ERR_TAG_STATE;
+                        end else if (read_error) begin
                             state        <= FINISH;
                             finish_cause <= ERR_FETCH_RESP;
                         end else if (fetched_high_bits) begin
@@ -144,7 +149,10 @@ module sgdma_element_fetcher
                 end
 
                 DECIDE: begin
-                    if (length_zero || addr_overflow || end_overflow) begin
+                    if (walk_disturbed) begin
+                        state        <= FINISH;
+                        finish_cause <= ERR_TAG_STATE;
+                    end else if (length_zero || addr_overflow || end_overflow) begin
                         state        <= FINISH;
                         finish_cause <= ERR_BAD_ELEMENT;
                     end else if (walk_offset < element_end) begin
