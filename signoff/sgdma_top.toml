@@ -3,7 +3,7 @@
 # Top sign-off configuration
 # ==============================================================================
 
-include = "signoff/sgdma_top.limits.toml"
+include = ["signoff/sgdma_top.limits.toml", "signoff/sgdma_top.coverage.toml"]
 design  = "design.json"
 
 [files]
@@ -133,6 +133,25 @@ name = "sgdma_slice"
 lef  = "build/sgdma_slice/views/sgdma_slice.lef"
 gds  = "build/sgdma_slice/final.gds"
 lib  = { slow = "build/sgdma_slice/views/sgdma_slice_slow.lib", typical = "build/sgdma_slice/views/sgdma_slice_typ.lib", fast = "build/sgdma_slice/views/sgdma_slice_fast.lib" }
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_awsize", "m_axi_awburst", "m_axi_arsize", "m_axi_arburst"]
+reason = "every burst is INCR with 16-byte beats, the full width of the 128-bit data bus"
+
+[[allow]]
+what   = "unread_input"
+names  = ["m_axi_bresp[0]", "m_axi_rresp[0]"]
+reason = "only bit 1 tells SLVERR and DECERR from OKAY, and the manager never asks for exclusive access, so EXOKAY does not occur"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rp_addr[0]", "rp_addr[1]"]
+reason = "every register is a 32-bit word at a word-aligned address"
 
 # ------------------------------------------------------------------------------
 # Scan

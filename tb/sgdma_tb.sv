@@ -548,13 +548,20 @@ module sgdma_tb;
         rst_n     = 1'b1;
         reg_rst_n = 1'b1;
         trst_n    = 1'b1;
-        test_mode = 1'b0;
+        test_mode = 1'b1;
         scan_en   = 1'b0;
         scan_in   = '0;
         #0.5;
+
+        // The pins reach every reset net through the scan bypass here, so the
+        // flops see a falling reset edge even when a two-state random start
+        // leaves a synchronizer's output low from time zero. No clock edge
+        // comes before the bypass is closed again.
         rst_n     = 1'b0;
         reg_rst_n = 1'b0;
         trst_n    = 1'b0;
+        #0.2;
+        test_mode = 1'b0;
         wait_cycles(24);
         #2.9;
         trst_n = 1'b1;
@@ -877,6 +884,15 @@ module sgdma_tb;
                 break;
             end
             model.error_entry(value);
+
+            // Reading the log empty clears the overflow bit, so look again
+            // before the read that would empty a log found full
+            if (i == 15) begin
+                register_read(REG_STATUS, status);
+                if (status[2] && !log_overflow_allowed) begin
+                    fail("error log overflowed while it was read, so expected entries may be lost");
+                end
+            end
         end
         for (int i = 0; i < 17 && status[1]; i++) begin
             register_read(REG_DONE_LOG, value);
@@ -1251,7 +1267,9 @@ module sgdma_tb;
         end
         close_phase(tags, 60000, "seventeen tags of 2 KB elements");
 
-        // Out of order to the limit of TRACKER_DEPTH elements, one tag on each of four ports
+        // Out of order to the limit of TRACKER_DEPTH elements, one tag on
+        // each of ports 0 to 3. The limit counts the elements of every tag of
+        // a port, so ports 4 to 7 carry two tags of half the limit each.
         tags.delete();
         for (int port = 0; port < 4; port++) begin
             list = make_list(port, port, 1'b0, random_lengths(24, 64, 600), 20, 80);
@@ -1259,17 +1277,34 @@ module sgdma_tb;
             lists.push_back(list);
             tags.push_back(port);
         end
+        for (int port = 4; port < PORTS; port++) begin
+            for (int k = 0; k < 2; k++) begin
+                list = make_list(port + 8 * k, port, 1'b0, random_lengths(12, 64, 600), 20, 80);
+                start_tag(list);
+                lists.push_back(list);
+                tags.push_back(port + 8 * k);
+            end
+        end
         fork
             send_reordered(lists[0], 100, 1024, REORDER_LIMIT);
             send_reordered(lists[1], 100, 1024, REORDER_LIMIT);
             send_reordered(lists[2], 8, 300, REORDER_LIMIT);
             send_reordered(lists[3], 600, 1024, REORDER_LIMIT);
+            send_reordered(lists[4], 100, 1024, REORDER_LIMIT / 2);
+            send_reordered(lists[5], 100, 1024, REORDER_LIMIT / 2);
+            send_reordered(lists[6], 8, 300, REORDER_LIMIT / 2);
+            send_reordered(lists[7], 100, 600, REORDER_LIMIT / 2);
+            send_reordered(lists[8], 300, 1024, REORDER_LIMIT / 2);
+            send_reordered(lists[9], 300, 1024, REORDER_LIMIT / 2);
+            send_reordered(lists[10], 64, 500, REORDER_LIMIT / 2);
+            send_reordered(lists[11], 64, 500, REORDER_LIMIT / 2);
         join
         close_phase(tags, 60000, "reorder limit");
     endtask
 
     task automatic run_tracker();
         sgdma_scatter_list list;
+        sgdma_frame        thrash_frames[9];
         sgdma_transfer     transfer;
         length_queue_t     lengths;
         int                tags[$];
@@ -1357,6 +1392,62 @@ module sgdma_tb;
         end
         send_staged_frames(6, port_tags);
         close_phase(tags, 60000, "interleaved tags");
+
+        // A forward walk from a held current element past more elements than
+        // the port has entries. The locked entry of the current element must
+        // be put behind the walk position by the walk's first response, so
+        // that the last resort can give it up.
+        tags.delete();
+        list = make_list(162, 4, 1'b0, equal_lengths(20, 1024), 20, 0);
+        start_tag(list);
+        tags.push_back(162);
+        void'(send_frame(4, 162, 0, 512));
+        wait_traffic(5000, "held current element");
+        wait_written(5000, "held current element");
+        model.expect_error(ANY_CAUSE, 4, 162, 1'b0);
+        void'(send_frame(4, 162, 17 * 1024 + 100, 600));
+        wait_traffic(10000, "walk past the entries from a held element");
+        wait_written(5000, "walk past the entries from a held element");
+        model.tag_may_error[162] = 1'b1;
+        void'(send_frame(4, 162, 512, 512));
+        close_phase(tags, 20000, "walk past the entries from a held element");
+
+        // Nine tags in turn on a port of eight entries, so that every frame
+        // retires the entry of the tag that comes next and that tag's own
+        // frame then refills it. Inbound on one port, outbound on another.
+        // Each tag is ended as its last frame arrives and started again at
+        // once, while retires of the port are still on their way.
+        for (int round = 0; round < 2; round++) begin
+            tags.delete();
+            for (int k = 0; k < 9; k++) begin
+                list = single_element_list(64 + k, 4, 1'b0, 4096, model.random.range(0, 63));
+                start_tag(list);
+                list = single_element_list(80 + k, 7, 1'b1, 4096, model.random.range(0, 63));
+                start_tag(list);
+                tags.push_back(64 + k);
+                tags.push_back(80 + k);
+            end
+            for (int step = 0; step < 8; step++) begin
+                for (int k = 0; k < 9; k++) begin
+                    thrash_frames[k] = send_frame(4, 64 + k, (16 + 4 * k) * step, 16 + 4 * k);
+                    void'(send_request(7, 80 + k, 40 * step, 40));
+                end
+            end
+            if (round == 0) begin
+                for (int k = 0; k < 9; k++) begin
+                    wait_header(thrash_frames[k]);
+                    end_tag(64 + k);
+                end
+                wait_dones(20000, "retire and refill in turn");
+                tags.delete();
+                for (int k = 0; k < 9; k++) begin
+                    tags.push_back(80 + k);
+                end
+                close_phase(tags, 20000, "retire and refill in turn");
+            end else begin
+                close_phase(tags, 20000, "retire and refill after restarts");
+            end
+        end
     endtask
 
     // =========================================================================
@@ -1367,7 +1458,10 @@ module sgdma_tb;
         sgdma_scatter_list list;
         sgdma_frame        last_frame[PORTS];
         sgdma_transfer     transfer;
+        sgdma_transfer     second;
         int                tags[$];
+        int unsigned       received;
+        int unsigned       sent;
         longint            start;
 
         // End while the last frame streams in, and while its writes wait.
@@ -1410,17 +1504,40 @@ module sgdma_tb;
         wait_dones(40000, "end with frames in flight");
         model.check_errors_seen("end with frames in flight");
 
-        // End while an outbound request is in progress
+        // End while an outbound request is in progress, on two slices
         links(0, 0, 30);
         list = make_list(8, 4, 1'b1, random_lengths(2, 1000, 2000), 20, 70);
         start_tag(list);
         transfer = send_request(4, 8, 0, list.total_length);
+        list = make_list(12, 6, 1'b1, random_lengths(3, 1000, 2000), 20, 70);
+        start_tag(list);
+        second = send_request(6, 12, 0, list.total_length);
         wait_accepted(transfer);
+        wait_accepted(second);
         end_tag(8);
+        end_tag(12);
         wait_dones(40000, "end during a request");
-        if (xdone_count[4] != 1) begin
+        if (xdone_count[4] != 1 || xdone_count[6] != 1) begin
             fail("tag end completed before its transfer request");
         end
+
+        // Abort while the walk waits to fetch a bad element. The walk is
+        // dropped with TAG_STATE and never reports the element.
+        axi_config.hold_ar = 1'b1;
+        list = make_list(14, 3, 1'b0, random_lengths(4, 100, 400), 0, 50);
+        model.break_element(list, 1, 0);
+        start_tag(list);
+        last_frame[3] = send_frame(3, 14, list.total_length - 60, 50);
+        model.forget_errors(14);
+        model.expect_error(CAUSE_TAG_STATE, 3, 14, 1'b1);
+        wait_header(last_frame[3]);
+        wait_cycles(60);
+        abort_tag(14);
+        wait_cycles(200);
+        axi_config.hold_ar = 1'b0;
+        wait_dones(20000, "abort while a walk waits to fetch");
+        poll_logs();
+        model.check_errors_seen("abort while a walk waits to fetch");
 
         // Abort while a long walk is in flight, then reuse the tag
         axi_config.r_delay_min = 20;
@@ -1431,11 +1548,22 @@ module sgdma_tb;
         last_frame[5] = send_frame(5, 9, list.total_length - 700, 600);
         wait_header(last_frame[5]);
         wait_cycles(4);
+        model.expect_error(CAUSE_TAG_STATE, 5, 9, 1'b1);
         abort_tag(9);
         wait_dones(40000, "abort during a walk");
-        wait_cycles(300);
         poll_logs();
+
+        // The dropped walk answers its frame with one TAG_STATE, and the port
+        // acknowledges only after that last response, so the entry is in the
+        // log by the time the done entry is
+        if (model.errors_seen(CAUSE_TAG_STATE, 5, 9) != 1) begin
+            fail($sformatf("abort during a walk: %0d TAG_STATE entries for the dropped walk by its done entry, expected one",
+                           model.errors_seen(CAUSE_TAG_STATE, 5, 9)));
+        end
         model.check_errors_seen("abort during a walk");
+
+        // The tag starts again at once on another slice, while a walk that
+        // ran on after the acknowledge would still be in flight
         for (int round = 0; round < 2; round++) begin
             list = make_list(9, 6 + round % 2, round == 1, random_lengths(3, 100, 1500), 30, 70);
             start_tag(list);
@@ -1455,11 +1583,18 @@ module sgdma_tb;
         list = make_list(10, 7, 1'b1, random_lengths(4, 3000, 4000), 20, 70);
         start_tag(list);
         transfer = send_request(7, 10, 0, list.total_length);
+        list = make_list(13, 6, 1'b0, random_lengths(3, 1000, 2000), 20, 70);
+        start_tag(list);
+        stage_frames(6, 13, 0, list.total_length, 50, 0);
+        received = rx_frames[6];
+        sent     = tx_frames[7];
+        send_staged_frames(6, '{13});
         start = longint'(cycle);
-        while (tx_frames[7] == 0 && longint'(cycle) - start < 20000) begin
+        while ((tx_frames[7] == sent || rx_frames[6] == received) && longint'(cycle) - start < 20000) begin
             wait_cycles(8);
         end
         abort_tag(10);
+        abort_tag(13);
         wait_dones(40000, "abort during a request");
         model.check_errors_seen("abort during a request");
         links(10, 2, 100);
@@ -1519,9 +1654,9 @@ module sgdma_tb;
         list = make_list(3, 2, 1'b0, random_lengths(8, 100, 600), 0, 50);
         model.fail_fetch(list, 5);
         start_tag(list);
-        stage_frames(2, 3, 0, list.placeable_end, 0, 0);
+        stage_frames(2, 3, 0, list.placeable_end - 40, 0, 0);
         send_staged_frames(2, '{3});
-        void'(send_frame(2, 3, list.placeable_end, 100));
+        void'(send_frame(2, 3, list.placeable_end - 40, 100));
         tags.push_back(3);
         list = make_list(4, 3, 1'b1, random_lengths(8, 100, 600), 0, 50);
         model.fail_fetch(list, 4);
@@ -1587,6 +1722,45 @@ module sgdma_tb;
         void'(send_request(3, 23, 0, list.total_length));
         tags.push_back(23);
         close_phase(tags, 40000, "bad elements");
+
+        // On every idle drive port, a frame that runs from a good element into
+        // a bad one, then frames of 0 and 1,100 bytes
+        tags.delete();
+        for (int port = 0; port < PORTS; port++) begin
+            list = make_list(30 + port, port, 1'b0, random_lengths(4, 100, 400), 0, 50);
+            model.break_element(list, 2, 0);
+            start_tag(list);
+            void'(send_frame(port, 30 + port, list.placeable_end - 20, 60));
+            tags.push_back(30 + port);
+        end
+        wait_traffic(10000, "frames into bad elements on every port");
+        poll_logs();
+        for (int port = 0; port < PORTS; port++) begin
+            void'(send_frame(port, 30 + port, 0, 0));
+            if (port % 2 == 1) begin
+                void'(send_frame(port, 30 + port, 0, 1100));
+            end
+        end
+        close_phase(tags, 40000, "frames into bad elements and bad lengths on every port");
+
+        // Read errors in the second, third and fourth frames of three requests,
+        // so that the frame behind the failed one is in either slot. Slow reads
+        // let the frame ahead leave before the failing read returns.
+        tags.delete();
+        axi_config.r_delay_min = 30;
+        axi_config.r_delay_max = 50;
+        tx_ready_percent[5]    = 100;
+        for (int k = 0; k < 3; k++) begin
+            list = make_list(27 + k, 5, 1'b1, equal_lengths(1, 5 * 1024), 0, 0);
+            block = (list.address_of(1024 * (k + 2) - 64) & ~40'h3F);
+            model.memory.add_error(block, block | 40'h3F, 1'b0, 1'b1);
+            start_tag(list);
+            void'(send_request(5, 27 + k, 0, list.total_length));
+            tags.push_back(27 + k);
+        end
+        close_phase(tags, 40000, "read errors behind the frame in progress");
+        axi_random(80, 8);
+        tx_ready_percent[5] = 90;
 
         // Walks beyond the last element, and an inbound element that ends at 2^40
         tags.delete();
@@ -1942,6 +2116,35 @@ module sgdma_tb;
 
         // Traffic went on through both resets
         close_phase(tags, 60000, "traffic through register port and TAP resets");
+
+        // Register accesses with every clock root on tck. Both resets are
+        // held while test_mode changes, because the clock roots switch with it.
+        stop_poller();
+        assert_core_reset();
+        reg_rst_n = 1'b0;
+        wait_cycles(4);
+        test_mode = 1'b1;
+        repeat (3) @(posedge tck);
+        #9.1;
+        reg_rst_n = 1'b1;
+        rst_n     = 1'b1;
+        repeat (3) @(posedge tck);
+        u_register_host.access(1'b0, REG_ID, 32'h0, value, completed);
+        if (!completed || value !== ID_VALUE) begin
+            fail($sformatf("register read with test_mode set returned %h", value));
+        end
+        register_write(REG_CTRL, 32'h2);
+        register_expect(REG_CTRL, 32'h2, "CTRL written with test_mode set");
+        assert_core_reset();
+        reg_rst_n = 1'b0;
+        repeat (3) @(posedge tck);
+        test_mode = 1'b0;
+        wait_cycles(4);
+        at_drive_point();
+        reg_rst_n = 1'b1;
+        rst_n     = 1'b1;
+        wait_cycles(12);
+        register_expect(REG_CTRL, 32'h0, "CTRL after test_mode and core reset");
     endtask
 
     // =========================================================================
@@ -2147,13 +2350,18 @@ module sgdma_tb;
         model.done_expected.delete();
         axi_config.hold_aw = 1'b0;
 
-        // The abort after the end gives one done entry, marked aborted
+        // The abort after the end gives one done entry, marked aborted. The
+        // tag stays valid, ending and aborting until that entry is written,
+        // and is cleared with it.
         begin
             longint start;
             int     entries;
+            int     entries_before;
             start   = longint'(cycle);
             entries = 0;
             while (longint'(cycle) - start < 1500) begin
+                entries_before = entries;
+                register_read(REG_TAG_BASE + 12'(4 * 6), state);
                 register_read(REG_DONE_LOG, value);
                 if (value[31]) begin
                     entries++;
@@ -2162,7 +2370,19 @@ module sgdma_tb;
                                        value));
                     end
                 end
-                wait_cycles(100);
+                if (state[2:0] == 3'b111 && entries_before != 0) begin
+                    fail($sformatf("TAG_STATE of tag 6 reads %h after its done entry", state));
+                end else if (state[2:0] == 3'b000 && entries == 0) begin
+                    fail("tag 6 cleared before its done entry was written");
+                end else if (state[2:0] != 3'b111 && state[2:0] != 3'b000) begin
+                    fail($sformatf("TAG_STATE of tag 6 reads %h between the end and the abort's completion, expected valid, ending and aborting",
+                                   state));
+                end
+                if (entries == 0) begin
+                    wait_cycles(8);
+                end else begin
+                    wait_cycles(100);
+                end
             end
             if (entries != 1) begin
                 fail($sformatf("end then abort of tag 6 gave %0d done log entries, expected one", entries));
@@ -2186,6 +2406,13 @@ module sgdma_tb;
         list = make_list(99, 3, 1'b0, random_lengths(1, 64, 64), 0, 0);
         start_tag(list);
         wait_cycles(300);
+
+        // Each port has taken both frames, though none can be written yet
+        for (int port = 0; port < PORTS; port++) begin
+            if (rx_busy[port]) begin
+                fail($sformatf("drive port %0d holds fewer than two frames while the host writes wait", port));
+            end
+        end
         for (int slot = 0; slot < 2; slot++) begin
             for (int port = 0; port < PORTS; port++) begin
                 end_tag(tags[2 * port + slot]);
@@ -2369,10 +2596,26 @@ module sgdma_tb;
         if (captured[8:0] !== 9'b0_0000_1010) begin
             fail($sformatf("unused instruction shifted %b, expected BYPASS", captured[8:0]));
         end
-        u_tap.shift_ir(IR_IDCODE, instruction);
+        u_tap.shift_ir(IR_IDCODE, instruction, 1);
         u_tap.shift_dr(64'h0, 32, captured);
         if (captured[31:0] !== IDCODE_VALUE) begin
             fail($sformatf("IDCODE instruction reads %h", captured[31:0]));
+        end
+
+        // A scan with no shift, then one paused in Pause-DR
+        u_tap.capture_update_dr();
+        u_tap.shift_dr(64'h0, 32, captured, 12);
+        if (captured[31:0] !== IDCODE_VALUE) begin
+            fail($sformatf("IDCODE after a scan with no shift and a paused scan reads %h",
+                           captured[31:0]));
+        end
+        u_tap.shift_ir(IR_BYPASS, instruction, 2);
+        if (instruction !== 4'b0001) begin
+            fail($sformatf("paused instruction scan captured %b, expected 0001", instruction));
+        end
+        u_tap.shift_dr(64'h0000_00A5, 9, captured, 4);
+        if (captured[8:0] !== 9'h14A) begin
+            fail($sformatf("BYPASS with a paused scan shifted %b", captured[8:0]));
         end
         u_tap.shift_ir(IR_MBIST, instruction);
         u_tap.shift_dr(64'h0, 12, captured);

@@ -805,6 +805,17 @@ package sgdma_tb_pkg;
             error_kinds = kept;
         endfunction
 
+        // Entries seen so far of one cause, port and tag
+        function int errors_seen(int cause, int port, int tag);
+            foreach (error_kinds[i]) begin
+                if (error_kinds[i].cause == cause && error_kinds[i].port == port
+                    && error_kinds[i].tag == tag) begin
+                    return error_kinds[i].seen;
+                end
+            end
+            return 0;
+        endfunction
+
         function void forget_errors(int tag);
             error_kind_t kept[$];
             foreach (error_kinds[i]) begin

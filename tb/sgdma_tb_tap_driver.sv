@@ -38,8 +38,18 @@ module sgdma_tb_tap_driver (
         step(1'b0, 1'b0, unused);
     endtask
 
+    // From Exit1 through Pause and Exit2 back to Shift
+    task automatic pause_shift();
+        logic unused;
+        step(1'b0, 1'b0, unused);
+        step(1'b0, 1'b0, unused);
+        step(1'b1, 1'b0, unused);
+        step(1'b0, 1'b0, unused);
+    endtask
+
     // Starts and ends in Run-Test/Idle, or in Test-Logic-Reset after trst_n
-    task automatic shift_ir(input bit [3:0] value, output logic [3:0] captured);
+    task automatic shift_ir(input bit [3:0] value, output logic [3:0] captured,
+                            input int pause_at = -1);
         logic unused;
         while (busy) begin
             @(posedge tck);
@@ -51,14 +61,18 @@ module sgdma_tb_tap_driver (
         step(1'b0, 1'b0, unused);
         step(1'b0, 1'b0, unused);
         for (int i = 0; i < 4; i++) begin
-            step(i == 3, value[i], captured[i]);
+            step(i == 3 || i == pause_at, value[i], captured[i]);
+            if (i == pause_at && i != 3) begin
+                pause_shift();
+            end
         end
         step(1'b1, 1'b0, unused);
         step(1'b0, 1'b0, unused);
         busy = 1'b0;
     endtask
 
-    task automatic shift_dr(input bit [63:0] value, input int length, output logic [63:0] captured);
+    task automatic shift_dr(input bit [63:0] value, input int length, output logic [63:0] captured,
+                            input int pause_at = -1);
         logic unused;
         while (busy) begin
             @(posedge tck);
@@ -70,8 +84,26 @@ module sgdma_tb_tap_driver (
         step(1'b0, 1'b0, unused);
         step(1'b0, 1'b0, unused);
         for (int i = 0; i < length; i++) begin
-            step(i == length - 1, value[i], captured[i]);
+            step(i == length - 1 || i == pause_at, value[i], captured[i]);
+            if (i == pause_at && i != length - 1) begin
+                pause_shift();
+            end
         end
+        step(1'b1, 1'b0, unused);
+        step(1'b0, 1'b0, unused);
+        busy = 1'b0;
+    endtask
+
+    // Capture-DR straight to Exit1-DR and Update-DR, shifting nothing
+    task automatic capture_update_dr();
+        logic unused;
+        while (busy) begin
+            @(posedge tck);
+        end
+        busy = 1'b1;
+        step(1'b1, 1'b0, unused);
+        step(1'b0, 1'b0, unused);
+        step(1'b1, 1'b0, unused);
         step(1'b1, 1'b0, unused);
         step(1'b0, 1'b0, unused);
         busy = 1'b0;
