@@ -47,8 +47,8 @@ set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1
 # ------------------------------------------------------------------------------
 
 set rail_width      0.44
-set strap_top1      {width 2.20 pitch 37.80 offset 9.00}
-set strap_top2      {width 8.00 pitch 60.00 offset 10.00}
+set strap_top1      {width 4.40 pitch 37.80 offset 9.00}
+set strap_top2      {width 16.00 pitch 60.00 offset 10.00}
 set tap_length      20.00
 
 # ------------------------------------------------------------------------------
