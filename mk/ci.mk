@@ -3,16 +3,16 @@
 # Checks run at every landing
 # ==============================================================================
 
-.PHONY: test check-function check-early check-floorplan check-floorplan-test
+.PHONY: test check-function check-early check-floorplan check-floorplan-test check-own-bad-cases
 
 SIGNOFF ?= signoff
 CI_OUT  := $(BUILD)/ci
 
 # ------------------------------------------------------------------------------
-# Function: lock, design description, testbench and mutants on the RTL
+# Function: lock, design description, testbench, coverage and mutants on the RTL
 # ------------------------------------------------------------------------------
 
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 check-function:
 	@mkdir -p $(CI_OUT)
@@ -44,8 +44,14 @@ check-floorplan-test:
 	  else echo "floorplan check on its bad case: did not fail as expected"; exit 1; fi
 
 # ------------------------------------------------------------------------------
+# Own layout checks on their bad cases, which need no layout of the design
+# ------------------------------------------------------------------------------
+
+check-own-bad-cases: check-utilization-test check-supply-em-test check-supply-ir-test
+
+# ------------------------------------------------------------------------------
 # Everything at a landing
 # ------------------------------------------------------------------------------
 
-test: check-function ci equivalence check-early check-floorplan check-floorplan-test
-	@echo "6 passed, 0 failed"
+test: check-function ci equivalence check-early check-floorplan check-floorplan-test check-own-bad-cases
+	@echo "7 passed, 0 failed"

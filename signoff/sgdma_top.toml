@@ -234,15 +234,15 @@ reason = "engine status levels from the core and the slices into tck, two stages
 # Four ports reading and four writing 1 KB frames, tags interleaved. Each
 # rail enters at six TopMetal2 taps of the core ring, three on each long
 # edge, at the straps nearest one sixth, one half and five sixths of the die
-# height (1892.2 x 8161.0 um, as the floorplan of run top-07 gives it). Each point
+# height (1893.1 x 8161.0 um, as the floorplan of run top-07 gives it). Each point
 # is the middle of its 20 um tap.
 [power]
 workload = "test=workload"
 sources.VDD = [
     ["TopMetal2",   10.00, 1337.56], ["TopMetal2",   10.00, 4097.56], ["TopMetal2",   10.00, 6797.56],
-    ["TopMetal2", 1882.16, 1337.56], ["TopMetal2", 1882.16, 4097.56], ["TopMetal2", 1882.16, 6797.56],
+    ["TopMetal2", 1883.12, 1337.56], ["TopMetal2", 1883.12, 4097.56], ["TopMetal2", 1883.12, 6797.56],
 ]
 sources.VSS = [
     ["TopMetal2",   10.00, 1367.56], ["TopMetal2",   10.00, 4067.56], ["TopMetal2",   10.00, 6827.56],
-    ["TopMetal2", 1882.16, 1367.56], ["TopMetal2", 1882.16, 4067.56], ["TopMetal2", 1882.16, 6827.56],
+    ["TopMetal2", 1883.12, 1367.56], ["TopMetal2", 1883.12, 4067.56], ["TopMetal2", 1883.12, 6827.56],
 ]
