@@ -105,14 +105,14 @@ S4    An outbound request that skipped 16       serious   Entries behind the wal
       elements hung its port, because the                 also be replaced when a transfer request
       skipped elements' entries could be                  waits and no frame in the port's slots
       neither freed nor replaced.                         can free one.
-S5    Scan capture between the ``tck``,         serious   A capture timing run of its own           the capture timing run, not
-      register and core trees was never timed,            (``test_mode`` 1, ``scan_en`` 0, every    run yet
-      so hold on the crossing paths went                  tree on ``tck``, both corners), with
-      unchecked.                                          hold fixed on the crossing paths.
-S6    The top's 25,000 cells did not fit the    serious   Spine derived from the top's area:        global route of the top, run
-      350 um spine planned for the slice buses            840 um, with the context SRAMs against    top-06 (no edge short of real
-      alone, and the SRAM stack closed its                the west edge beside the AXI pins.        tracks; 8,980 tracks over the
-      centre to Metal2-Metal4, so global route                                                      adjusted capacity stay open)
+S5    Scan capture between the ``tck``,         serious   A capture timing run of its own           the capture mode of each
+      register and core trees was never timed,            (``test_mode`` 1, ``scan_en`` 0, every    level's sign-off run, and the
+      so hold on the crossing paths went                  tree on ``tck``, both corners), with      capture rows of
+      unchecked.                                          hold fixed on the crossing paths.         ``make check-flat-timing``
+S6    The top's 25,000 cells did not fit the    serious   Spine derived from the top's area:        routing of the top, run top-07
+      350 um spine planned for the slice buses            840 um, with the context SRAMs against    (no edge short of real tracks,
+      alone, and the SRAM stack closed its                the west edge beside the AXI pins.        no marker after detailed
+      centre to Metal2-Metal4, so global route                                                      routing)
       was seven times over capacity there.
 S7    With one transfer request at a time a     serious   A port holds two requests, so the next    test=throughput
       port's next request could only start its            request's walk and host reads overlap     (``outbound_rate_pct`` 98.5)
@@ -130,6 +130,25 @@ S10   An end or abort written while sixteen     serious   Such a command is refu
       were outstanding waited for a done log              logged with ``TAG_STATE``.
       read that the busy register port could
       never make.
+S11   A stitched scan output left its old net   serious   The net keeps its other loads under a     sign-off equiv, rtl and
+      under the port's name, which a DEF                  name of its own, and the tie goes only    structure checks of the slice
+      reader joins to the port again: drivers             when nothing else reads the net.
+      fought on ``scan_out[0]`` and two
+      registers differed from the RTL.
+S12   A walk disturbed by an abort while its    serious   The element fetcher ends such a walk      test=end_abort
+      element read was in flight judged the               with ``TAG_STATE`` once the read
+      element and logged ``BAD_ELEMENT``                  returns.
+      instead of ``TAG_STATE``.
+S13   ``dpN_tx_last``, ``dpN_tx_error``,        minor     Those flops now have a reset.             ``make check-four-state``
+      ``dpN_xdone_error`` and ``hw_dat_last``
+      had no reset and stayed unknown after
+      reset.
+S14   The top's 8 um TopMetal2 and 2.2 um       serious   Straps of 16 um on TopMetal2 and 4.4 um   ``make check-supply-em`` and
+      TopMetal1 straps crowded each tap's                 on TopMetal1.                             ``make check-supply-ir``
+      current into its first TopVia2 (1.012 of
+      the EM limit) and left 1.16% of drop in
+      the spine at 1.25 times the power.
 ====  ========================================  ========  ========================================  ==============================
 
-The capture timing run of S5 has not been set up or run yet.
+The capture mode of S5 is timed in both levels' sign-off runs and flat by
+the project's own script (``runs/signoff.rst``).

@@ -309,10 +309,12 @@ A command that is not accepted in the tag's state is ignored and logged
 with cause ``TAG_STATE``. A start with a first element that is bad is
 accepted, and the first walk that reaches the element gets the error.
 
-When the bound port acknowledges an end or abort, the context is cleared
-(tag not valid), and a done log entry is written with bit 8 set for an
-abort. An abort that follows an end of the same tag gives one entry, with
-bit 8 set. A tag's generation is 0 after ``rst_n`` and increments at each
+When the bound port has acknowledged every end and abort of the tag, the
+context is cleared (tag not valid), and a done log entry is written with
+bit 8 set for an abort. An abort that follows an end of the same tag gives
+one entry, with bit 8 set. Until the second acknowledgement, TAG_STATE shows
+both ending and aborting, and end, abort and start commands of the tag are
+refused. A tag's generation is 0 after ``rst_n`` and increments at each
 accepted start, so its first start makes it 1.
 
 4 Scatter-gather lists
@@ -406,10 +408,12 @@ port waits for an entry. Its tag
 then gets an ``REPLACED`` error, and any later frame for the lost range
 gets an ``OFFSET`` error.
 
-The reorder limit follows from this: with up to two frames held in a
-port's buffer, any order of frames of a tag whose elements since the
-oldest unfinished frame number ``TRACKER_DEPTH`` or fewer is placed
-without error.
+The reorder limit follows from this. For each tag of a port, count its
+elements from the one that holds its oldest unfinished frame to the one
+that holds its newest accepted frame. A tag with no frame held counts none.
+With up to two frames held in the port's buffer, any order of frames is
+placed without error while these counts, summed over every tag of the port
+in both directions, come to ``TRACKER_DEPTH`` or fewer.
 
 6 Resets
 ========
@@ -494,6 +498,8 @@ the same tag                         ``TAG_STATE``, the start then takes effect
 end against frames in flight         the end waits for every frame already
                                      accepted for the tag and for its
                                      transfer request in progress
+frame of a tag whose end has         the frame waits for the acknowledgement,
+drained the port                     and its walk then gets ``TAG_STATE``
 abort against frames in flight       frames being written stop at the next
                                      burst, queued data is dropped, the
                                      request in progress ends with error

@@ -300,7 +300,9 @@ at a time, for either port, and sends no RETIRE of a tag with a walk in
 flight. One walk per tag would be enough for the context, but a second walk
 parked in the top's input register could then hold back the RETIRE that the
 first walk's tracker fill waits for, and the slice would deadlock. A RETIRE has no
-response. Section 4 gives the rules for both.
+response. A walk is in flight from its request until the slice has taken its
+last response, also when its frame was discarded. Section 4 gives the rules
+for both.
 
 Every command gets exactly one acknowledgement, once the port has finished
 with the tag. For an end, every frame accepted for the tag has been written
@@ -308,6 +310,12 @@ with its write responses back, and its transfer request in progress has
 completed with ``dpN_xdone_valid``. For an abort, the tag's tracker entries
 are invalid, its queued data is dropped, its request in progress has ended
 with ``dpN_xdone_error``, and writes already sent have their responses back.
+In either case the port sends the acknowledgement only after the last
+response of its walk of the tag, with no walk or retire of the tag waiting
+in the slice, and while the top's request register is empty
+(``el_req_ready`` high). From the purge of an end, or the arrival of an
+abort, until the top has taken the acknowledgement, the port sends no walk
+of the tag.
 
 3.4 Error reports
 -----------------
@@ -357,8 +365,8 @@ Elements are 16-byte aligned, so the pointer's low four bits are not
 stored. The bad flag keeps a first element written through the registers
 that failed its checks, so the first walk that reaches it gets the error.
 
-Valid, ending, aborting, busy and a two-bit generation are flops for each
-tag, 6 x 256 = 1,536 in all, reset by ``rst_n``. A context left in the SRAMs
+Valid, ending, aborting, acknowledged, busy and a two-bit generation are
+flops for each tag, 7 x 256 = 1,792 in all, reset by ``rst_n``. A context left in the SRAMs
 is therefore never used after a reset. Walks of one tag are serialized by
 its busy flop.
 
@@ -380,13 +388,16 @@ with the following rules:
   Every data element fetched follows, and the one that covers the offset
   comes last with ``current`` 1.
 * When the port holds the current element, the entry is locked from the
-  walk request to the walk's last response. At the last response its
-  ``current`` flag is cleared if the walk moved on.
+  walk request to the walk's first response that is not an error. That
+  response takes the entry's ``current`` flag, and frees the entry if it
+  has no bytes left, before it asks for an entry itself.
 * A RETIRE sets the current element's start to the request's offset and
   advances its host address by the same amount. The top applies it only if
   the tag is valid, the generation matches, the tag has no walk in flight and
   the offset lies between the current start and end, both included. It
   ignores it otherwise.
+* A RETIRE reads the context in the access stage and writes it in the check
+  stage. No walk, retire or reread of its tag is granted in between.
 
 4.3 Tracker entries
 -------------------
@@ -457,17 +468,17 @@ lowest byte not yet moved to the one that holds the highest byte of any
 frame accepted so far. Elements below the span are finished and their
 entries free, and no element above it has been walked. A span of
 ``TRACKER_DEPTH`` (8) elements or fewer therefore fits in the port's
-entries, no entry with bytes left is replaced, and every frame is placed
-without error. The two slots don't change this, because each frame held in
+entries of a port that serves that tag alone, no entry with bytes left is
+replaced, and every frame is placed without error. The two slots don't change this, because each frame held in
 them lies inside the span. With 4 KB elements, for example, the frames of a
-tag may arrive in any order within 64 KB.
+tag may arrive in any order within 32 KB.
 
 Tags on one port share its entries. A tag whose frames arrive in order holds
 only its current element, which is retired and refilled as other tags need
 room, so any number of such tags place every frame. Frames are placed
 without error while the spans of the tags whose frames arrive out of order,
-plus one entry for each frame of an in-order tag held in the slots, add up
-to ``TRACKER_DEPTH`` or fewer.
+in both directions, plus one entry for each frame of an in-order tag held in
+the slots, add up to ``TRACKER_DEPTH`` or fewer.
 
 4.6 Error causes
 ----------------
@@ -734,28 +745,28 @@ Depth a port   Cells   Flops  Note
 ``TRACKER_DEPTH`` is therefore 8, inside the accepted range of 8 to 20.
 Each entry costs about 150 flops, 150 cells of range compare and 110 cells
 of select, so the tracker stays the largest unit at any depth. The flow's
-synthesis of the current RTL (run slice-13 in the run table) gives 26,446
-cells and 6,567 flops, 507,874 um2 before scan and 606,991 um2 with every
-flop swapped for its scan twin.
+synthesis of the frozen RTL (run slice-15 in the run table) gives 27,163
+cells and 6,675 flops, 520,269 um2 before scan and 621,739 um2 with every
+flop swapped for its scan twin and a buffer on every pin.
 
-The top has 24,980 cells and 10,321 flops of its own (652,802 um2), against
-14,000 planned. The per-slice write stage and read buffer that keep the AXI
-write channel at 128 bits a cycle (design review R4) take about 4,600 flops
-of that, and the per-tag flops 1,536. Both levels are inside their locked
-ceilings (34,000 and 28,000).
+The top has 25,903 cells and 10,792 flops of its own (680,694 um2, run
+top-07), against 14,000 planned. The per-slice write stage and read buffer
+that keep the AXI write channel at 128 bits a cycle (design review R4) take
+about 4,600 flops of that, and the per-tag flops 1,792. Both levels are
+inside their locked ceilings (34,000 and 28,000).
 
 9.2 Slice outline
 -----------------
 
 Utilization is measured as standard cells after scan insertion and before
 the clock tree, plus SRAMs, over the core area. It is fixed at 50% at RTL
-freeze. The four buffer macros take 4 x 96,267 um2, about 385,067 um2. With
-606,991 um2 of cells after scan the core area is (606,991 + 385,067) / 0.5
-= 1,984,116 um2. A 2:1 core of that area is sqrt(1,984,116 / 2) = 996.5 um
-wide and 1,992.1 um tall. The core margins (4.8 um east and west, 7.56 um
-north and south) bring the die to 1,006.1 x 2,007.2 um. The floorplan
-script derives these figures from each synthesis, so they follow the RTL
-until it is frozen.
+freeze. The four buffer macros take 4 x 96,267 um2, about 385,067 um2. The
+frozen netlist has 621,739 um2 of cells after scan and port buffers, so the
+core area is (621,739 + 385,067) / 0.5 = 2,013,612 um2. A 2:1 core of that
+area is 1,003.7 um wide and 2,007.2 um tall on the row and site grid. The
+core margins (4.8 um east and west, 7.56 um north and south) bring the die
+to 1,013.3 x 2,022.3 um, 2,049,164 um2. The floorplan script derives these
+figures from each synthesis.
 
 9.3 Slice placement
 -------------------
@@ -833,9 +844,10 @@ there (run top-04). The spine is therefore derived from the top's area.
   um2. Beside the 2,546 um of SRAM stacks that is 697 um, and with the SRAM
   column 821 um, rounded up to 840 um. One slice bus of 493 signals then
   takes under a quarter of the spine's vertical tracks.
-* Die. 10 um margin, 840 um spine, a channel, a 1,010.9 um slice and 10 um
-  margin make 1,891.2 um of width. Four slices of 2,018.5 um with three
-  channels of at most 30 um, and the margins, make 8,145.9 um of height.
+* Die. 10 um margin, 840 um spine, a channel, a 1,013.3 um slice and 10 um
+  margin make 1,893.1 um of width. Four slices of 2,022.3 um with three
+  channels of 18.9 um, and the margins, make 8,161.0 um of height, so the
+  die is 15,449,710 um2.
 
 Global routing of this floorplan (run top-06) finds no edge short of real
 tracks, with 8,980 tracks over the adjusted capacity in front of the host
@@ -843,7 +855,8 @@ pins of slices 1 and 2. Setup at the slow corner is met with 0.596 ns at
 global routing. The write stages settle beside the AXI W pins, and the read
 buffers toward their slices. The write stage of slice 0 is then about 3.5 mm
 from its ``hw_dat`` pins, beyond the 2.25 mm that section 8.2 assumes, so
-flat timing across the hierarchy must confirm those paths.
+flat timing across the hierarchy must confirm those paths. On the routed
+design it does (section 9.7).
 
 Slices 0 and 1 are placed R0 in the south half and slices 2 and 3 mirrored
 (MX) in the north half, slice 0 southmost. Every slice's host pins and clock
@@ -855,6 +868,40 @@ south to north as dp1, dp0, dp3, dp2, dp4, dp5, dp6 and dp7. Test pins are on
 the south edge. The top routes signals up to TopMetal1 and power on
 TopMetal2.
 
+9.6 Clock trees
+---------------
+
+Each level builds its own tree with at most eight loads a leaf, the
+Liberty fanout limit, and a skew bound of 0.1 ns in the tree builder. The
+slice's tree has a skew of 234 ps and 1.65 to 1.88 ns of latency at
+placement. At the top, the core tree runs from the clock multiplexer to
+the top's registers and to each slice's ``clk`` pin, balanced against the
+slice's clock latency from its timing view. The trunks from the root to the
+slices' pins (24 nets) have a non-default rule of double width and double
+spacing, so that a neighbour's coupling cannot move one slice's arrival
+against another's.
+
+Insertion delay and skew are measured flat across the hierarchy by the
+project's own script (``make check-clock-spread``), at the slow corner in
+``func`` with the 5% derate on late arrivals. The limits are 5.1 ns of
+insertion and 0.6 ns of skew across all slices.
+
+9.7 Routing and RTL freeze
+--------------------------
+
+Both levels route with no marker left by the router's checker and no open.
+Global routing after the tree exceeds the adjusted capacity on some edges
+(the adjustments hold back 65% of Metal2 and 50% of Metal3), but every edge
+has free tracks and detailed routing closes. Each slice pin at the top has
+an antenna diode beside it, since the slice's abstract carries no antenna
+figures.
+
+The RTL is frozen at the sign-off run recorded in ``runs/signoff.csv``.
+The frozen slice has 27,163 cells (6,675 flops, 520,269 um2), and the top
+has 25,903 cells of its own (10,792 flops, 680,694 um2). The slice's outline is 1,013.3 x 2,022.3 um (2,049,164 um2) and the
+top's 1,893.1 x 8,161.0 um (15,449,710 um2). A later change of the RTL
+needs a reason from a report, a review finding or a failing test.
+
 10 Power
 ========
 
@@ -864,7 +911,7 @@ TopMetal2.
 VDD and VSS each enter at six TopMetal2 taps from the core ring, three on
 each long edge of the top, at one sixth, one half and five sixths of the die
 height (for VDD at 1,337.56, 4,097.56 and 6,797.56 um from the south edge,
-and 30 um beside them for VSS, run top-06). The
+and 30 um beside them for VSS, run top-07). The
 top's grid uses TopMetal2 and joins the slices' TopMetal1 pins by a macro
 grid. The peak workload is four ports reading and four writing 1 KB frames
 with tags interleaved. It is the testbench's workload run
@@ -880,6 +927,15 @@ so each level is held to 1.0 / 1.25 = 0.8% at the workload's own power, which
 is the figure that sign-off measures. On the 1.2 V supply these are 9.6 mV
 per level at the workload's power and 24 mV for both levels at 1.25 times
 it.
+
+The slice's grid has Metal1 rails, Metal5 straps of 1.4 um at 75.6 um
+between two rails, and TopMetal1 straps of 2.2 um at 37.8 um that are its
+supply pins. The top's grid has TopMetal1 straps of 4.4 um at 37.8 um over
+the spine and TopMetal2 straps of 16 um at 60 um over the whole die, which
+land on the slices' pins. The straps of the top were widened from 2.2 and
+8 um after the first routed run: at the workload's power the narrower ones
+left 1.16% of drop at 1.25 times in the spine and crowded each tap's
+current into its first TopVia2 (``runs/first_full_pass.rst``).
 
 10.3 Current density
 --------------------
@@ -925,26 +981,27 @@ The models showed the rules below to be needed. Each rule as first written
 is kept as a variant that ``make model`` expects to fail. The table gives
 each rule and whether the RTL follows it yet.
 
-====  ==================================================  ===================
+====  ==================================================  =====================
 Rule  Rule                                                RTL
-====  ==================================================  ===================
+====  ==================================================  =====================
 P1    An end leaves the tag's walks running; only an      follows
       abort or the final context clear drops a walk
-P2    A dropped walk ends with one ``TAG_STATE``          not checked
-      response with last set, and its write-back is
+P2    A dropped walk ends with one ``TAG_STATE``          follows; assertion
+      response with last set, and its write-back is       not yet seen to fail
       dropped
-P3    A port acknowledges an end or abort only after the  not checked
-      last response of its walk of that tag
-P4    A port acknowledges only after the top has taken    not checked
-      every walk and retire it sent for the tag
-P5    Ending and aborting stay set until the last         open: the context
-      outstanding command's acknowledge, which alone      manager clears ending
-      clears the context, writes the done log and         at the first of two
-      allows a start                                      acknowledges
+P3    A port acknowledges an end or abort only after the  follows; assertion
+      last response of its walk of that tag               not yet seen to fail
+P4    A port acknowledges only after the top has taken    follows; assertion
+      every walk and retire it sent for the tag           not yet seen to fail
+P5    Ending and aborting stay set until the last         follows; assertion
+      outstanding command's acknowledge, which alone      seen to fail on a
+      clears the context, writes the done log and         broken design
+      allows a start
 P6    The write-back of a forward walk is done no later   met by the pipeline's
       than its last response                              timing
-P7    A forward walk's response puts its tag's current    not checked; needs a
-      element behind the walk position at once            slice run at depth 2
+P7    A forward walk's response puts its tag's current    follows; assertion
+      element behind the walk position at once            seen to fail on a
+                                                          broken design
 P8    A finished current element stays in the tracker     follows section 5.2
       until it is retired at its end offset
 P9    A current element with out-of-order bytes is        follows section 5.2
@@ -952,14 +1009,17 @@ P9    A current element with out-of-order bytes is        follows section 5.2
 P10   The last resort applies while every frame or        follows section 5.2
       request of the port waits, an empty slot counting
       as waiting
-P11   The reorder limit counts the elements of every      open: section 5.2
-      tag on the port, from each tag's oldest             states it per tag
+P11   The reorder limit counts the elements of every      follows section 4.5
+      tag on the port, from each tag's oldest
       unfinished frame to its newest accepted one
-P12   A retire holds its tag busy from its grant to its   not checked
-      write-back
-====  ==================================================  ===================
+P12   A retire holds its tag busy from its grant to its   follows; assertion
+      write-back                                          not yet seen to fail
+====  ==================================================  =====================
 
 Frames carry no generation, so firmware must restart a tag only after the
 link layer will send no more frames of the tag's previous I/O. Each
-finding's counterexample is a testbench case still to be written, except P1
-and P5, which the end_abort and registers runs already reach.
+finding's counterexample is a testbench case: P1, P2 and P3 in the
+end_abort run, P4, P7 and P12 in the tracker run, P5 in the registers run
+and P11 in the reorder run. At depth 8 the P7 case cannot show the
+deadlock that the model found at depth 2, and the P4 and P12 cases make
+their races likely rather than certain.

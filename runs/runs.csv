@@ -37,3 +37,5 @@ top-06,sgdma_top,6_groute,0.596,0.000,-0.148,8980,,887830,spine 840 um; die 1891
 top-t9,sgdma_top,6_groute,0.368,0.000,-0.129,9274,,,trial: top-06 with the 256x32 SRAM and one 256x64 north of the pins; seeds 2 and 3 give 6216 and 4487 at +0.101 and +0.580 ns
 top-t10,sgdma_top,6_groute,0.875,0.000,-0.155,4017,,,trial: top-06 with a spine of 960 um; seeds 2 and 3 give 3278 and 8022
 slice-14,sgdma_slice,6_groute,0.385,0.000,-0.246,0,,663595,two transfer requests per port (26895 cells after synthesis); outline 1010.9 x 2018.5; placement WNS +0.201
+slice-15,sgdma_slice,8_route,0.309,0.000,0.118,4,0,674933,frozen RTL (27163 cells); tree skew bound 0.1 ns; routed with 0 router markers and 0 opens; overflow is tracks over the adjusted capacity after the tree (all edges have free tracks); placed WNS +0.089
+top-07,sgdma_top,8_route,0.332,0.000,0.116,30569,0,950210,frozen RTL (25903 cells); die 1893.1 x 8161.0; TopMetal2 16 um and TopMetal1 4.4 um straps; overflow is tracks over the adjusted capacity after the tree (all edges have free tracks); 0 router markers and 0 opens; placed WNS +0.978
