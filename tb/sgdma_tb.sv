@@ -1108,6 +1108,15 @@ module sgdma_tb;
                 tags.push_back(tag);
             end
             send_staged_requests(port, port_tags);
+
+            // Inbound frames on the same port, so that headers and requests
+            // meet at the two buffer slots with one or both slots taken
+            tag  = 96 + port;
+            list = make_list(tag, port, 1'b0, random_lengths(3, 300, 1500), 30, 80);
+            start_tag(list);
+            stage_frames(port, tag, 0, list.total_length, 40, 10);
+            send_staged_frames(port, '{tag});
+            tags.push_back(tag);
         end
         close_phase(tags, 60000, "outbound");
     endtask
@@ -1459,6 +1468,7 @@ module sgdma_tb;
         sgdma_frame        last_frame[PORTS];
         sgdma_transfer     transfer;
         sgdma_transfer     second;
+        sgdma_transfer     third;
         int                tags[$];
         int unsigned       received;
         int unsigned       sent;
@@ -1504,7 +1514,7 @@ module sgdma_tb;
         wait_dones(40000, "end with frames in flight");
         model.check_errors_seen("end with frames in flight");
 
-        // End while an outbound request is in progress, on two slices
+        // End while an outbound request is in progress, on three slices
         links(0, 0, 30);
         list = make_list(8, 4, 1'b1, random_lengths(2, 1000, 2000), 20, 70);
         start_tag(list);
@@ -1512,12 +1522,29 @@ module sgdma_tb;
         list = make_list(12, 6, 1'b1, random_lengths(3, 1000, 2000), 20, 70);
         start_tag(list);
         second = send_request(6, 12, 0, list.total_length);
+        list = make_list(16, 1, 1'b1, random_lengths(2, 1000, 2000), 20, 70);
+        start_tag(list);
+        third = send_request(1, 16, 0, list.total_length);
         wait_accepted(transfer);
         wait_accepted(second);
+        wait_accepted(third);
         end_tag(8);
         end_tag(12);
+        end_tag(16);
         wait_dones(40000, "end during a request");
-        if (xdone_count[4] != 1 || xdone_count[6] != 1) begin
+        if (xdone_count[4] != 1 || xdone_count[6] != 1 || xdone_count[1] != 1) begin
+            fail("tag end completed before its transfer request");
+        end
+
+        // A port holds two requests, so a second one on drive port 1 is
+        // ended as well, to cover both of its request places
+        list = make_list(17, 1, 1'b1, random_lengths(2, 1000, 2000), 20, 70);
+        start_tag(list);
+        third = send_request(1, 17, 0, list.total_length);
+        wait_accepted(third);
+        end_tag(17);
+        wait_dones(40000, "end during the next request");
+        if (xdone_count[1] != 2) begin
             fail("tag end completed before its transfer request");
         end
 
@@ -1640,6 +1667,15 @@ module sgdma_tb;
         stage_frames(0, 1, 0, list.total_length, 60, 0);
         send_staged_frames(0, '{1});
         tags.push_back(1);
+
+        // The same on the slice's other port, so that each error names its own tag
+        list = make_list(38, 1, 1'b0, equal_lengths(2, 2048), 0, 100);
+        block = (list.address_of(1500) & ~40'h3F);
+        model.memory.add_error(block, block | 40'h3F, 1'b1, 1'b0);
+        start_tag(list);
+        stage_frames(1, 38, 0, list.total_length, 60, 0);
+        send_staged_frames(1, '{38});
+        tags.push_back(38);
 
         // Read error response, then a request past it
         list = make_list(2, 1, 1'b1, equal_lengths(3, 2048), 0, 100);
