@@ -14,52 +14,54 @@ the register port, the TAP and MBIST. It places one hardened slice,
 tracker, frame buffers in four two-port SRAMs, a frame splitter and byte
 realigners. The design has 19 SRAMs.
 
-The design is **not signed off**. Both levels are synthesized and placed on
-their designed floorplans at full size, and the slice routes globally with no
-overflow. All twelve testbench runs pass on the RTL, but the protocol
-models have found rules that the RTL does not follow yet, and the top's
-global route is still over capacity in places. Clock trees, detailed
-routing, GDS and the sign-off run are not done yet. `signoff/pending` lists
-every open item with its reason.
+The design is **not signed off**, but both levels are laid out to GDS at
+full size from the frozen RTL and have a sign-off run in every mode. The
+slice's run ends OPEN: 28 checks pass and its own mutant draw catches 25 of
+30 where 26 are needed. The top's results are in the table below and in
+`runs/signoff.rst`. `signoff/pending` lists every open item with its reason.
 
-![Placed slice, run slice-14](runs/sgdma_slice_placed.png)
+![Routed top, run top-07](runs/sgdma_top_routed.png)
 
-The placed slice (run slice-14): the four frame-buffer SRAMs stand as
-vertical strips with a buffer band between each pair, host-side logic to the
-west and link-side logic to the east.
+The routed top (run top-07, 8 um a pixel): the spine with the three
+context SRAMs against its west edge, and the four slices stacked east of it,
+slices 2 and 3 mirrored so that every slice's host pins face the centre.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement and the run that made it. Runs are listed in `runs/runs.csv`;
-bench figures come from the testbench's throughput run in the sign-off
-command's bench check. The layout figures are from the RTL of commit ad96452 and the flow of commit
-c073f44; the slice's RTL has not changed since, and the top's context manager
-gained its command queue in commit 2bb6d97 and the fixes of the following
-commit.
+measurement and the run that made it. Layout runs are listed in
+`runs/runs.csv`, sign-off figures in `runs/signoff.csv`, and the sign-off
+runs and own checks in `runs/signoff.rst`. All figures come from the frozen
+RTL of commit 203668a and the flow of commit 9a29137.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice cells (synthesis) | 34,000 (17,000 planned) | 26,895 | slice-14 |
-| Top cells of its own (synthesis) | 28,000 (14,000 planned) | 24,980 | top-06 |
-| Tracker depth per port | 8 to 20 | 8 | slice-14 |
-| Slice utilization at floorplan | 50% | 50.0% (52.3% after placement repair) | slice-14 |
-| Slice outline | about 2:1 | 1,010.9 x 2,018.5 um | slice-14 |
-| Top die | column of four slices | 1,891.2 x 8,145.9 um | top-06 |
-| Placed setup WNS, slow corner | -0.37 ns or better | slice +0.201 ns, top +0.991 ns | slice-14, top-06 |
-| Slice global route overflow | 0 | 0 | slice-14 |
-| Top global route overflow | 0 | 8,980 tracks (open) | top-06 |
+| Slice cells (synthesis) | 34,000 (17,000 planned) | 27,163 | slice-15 |
+| Top cells of its own (synthesis) | 28,000 (14,000 planned) | 25,903 | top-07 |
+| Tracker depth per port | 8 to 20 | 8 | slice-15 |
+| Slice utilization at floorplan | 50% | 50.0% | slice-15 |
+| Slice outline | about 2:1 | 1,013.3 x 2,022.3 um (2,049,164 um2) | slice-15 |
+| Top die | column of four slices | 1,893.1 x 8,161.0 um (15,449,710 um2) | top-07 |
+| Placed setup WNS, slow corner | -0.37 ns or better | slice +0.089 ns, top +0.978 ns | slice-15, top-07 |
+| Setup and hold, every mode, both corners | no negative slack | slice +0.267 / +0.084 ns; top see `runs/signoff.rst` | sign-off slack check |
+| Flat timing across the hierarchy | no negative slack | slice passes every mode; top passes func and mbist (+0.332 ns setup, +0.118 ns hold) and misses hold by 0.068 ns in shift and capture at the `rp_*` pins (open) | `make check-flat-timing` |
+| Clock insertion, flat | 5.1 ns | 3.338 ns | `make check-clock-spread` |
+| Clock skew across all slices, flat | 0.6 ns | 0.242 ns across the slices' registers, 0.467 ns with the top's own | `make check-clock-spread` |
+| Slice utilization, routed | 60% (own limit) | 54.8% | `make check-utilization` |
+| Static IR drop at 1.25 times, per level | 1.0% | slice 0.25% and 0.27%, top 0.86% and 0.62% (VDD, VSS) | `make check-supply-ir` |
+| Static IR drop at 1.25 times, both levels | 2% | 1.11% and 0.88% | `make check-supply-ir` |
+| Supply EM, worst segment | 0.35 of the LEF DC limit at 1.25 times | slice 0.49, top 0.51 of the limit (Metal1 rails) | `make check-supply-em` |
+| DRC and LVS | clean | slice and top clean (main rules; the extra rules passed once on the slice) | sign-off drc, lvs |
 | Inbound rate, one slice | 91% or more | 99.2% | bench test=throughput |
 | Outbound rate, one slice | 91% or more | 98.5% | bench test=throughput |
 | Header to first host request | 12 cycles or fewer | 11 | bench test=throughput |
-| Bench runs passing on the RTL | 12 of 12 | 12 of 12 | sign-off bench check |
+| Peak workload, aggregate AXI rate | | 32.65 Gb/s | bench test=workload |
+| Bench runs passing on the RTL and both netlists | 12 of 12 | 12 of 12, from random and all-ones starts | sign-off bench, gatesim |
+| Coverage, lines and branches | 90% | 98.5% and 97.5% | sign-off coverage (top) |
+| Mutants caught, all and control | 85%, 70% | top 26 of 30 and 18 of 20; slice 22 of 30 (open) | sign-off mutants |
+| Scan chains shift | every chain | 20 chains at the top and 4 in each slice shift through, 37,492 cells | `make check-scan-shift` |
+| Control outputs known after reset | every output | 25 slice and 65 top control outputs known | `make check-four-state` |
 | Protocol models | pass | 7 configurations pass, 13 rule variants fail as expected | `make model` |
-| Placed slice netlist equal to the RTL | proved | equivalent | `make equivalence` |
-| Timing in every mode, both corners | no negative slack | not run | |
-| Static IR drop per level | 0.8% | not run | |
-| Supply EM, worst segment | below 0.35 of the LEF DC limit | not run | |
-| Clock insertion and skew | 5.1 ns, 0.6 ns | not run | |
-| DRC and LVS | clean | not run | |
 
 ## Building and testing
 
@@ -67,16 +69,26 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the sign-off command's lock, design and bench checks, the slice flow
-through placement with the flow's own checks, equivalence of the placed slice
-against the RTL, early sign-off of both levels and the floorplan check with
-its bad case. `make layout` builds both levels through global route, and
-`make model` runs the protocol models (outside CI).
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks on the RTL, the slice flow through placement with the flow's own
+checks, equivalence of the placed slice against the RTL, early sign-off of
+both levels, the floorplan check with its bad case, and the own layout
+checks on their bad cases.
+
+`make signoff` builds both levels from the checkout to GDS, runs the
+sign-off command on the slice and then the top, in every mode at the slow,
+typical and fast corners, with `--record`, and then the project's own
+checks: scan shift through every chain, the four-state reset simulation,
+flat timing of every mode at both corners, clock insertion and skew,
+utilization, supply current density and static drop. It takes about two and
+a half hours on 15 cores. `make layout` builds both levels, and `make model`
+runs the protocol models (outside CI).
 
 The project needs the sign-off command `signoff`, which judges every level,
-OpenROAD, Verilator and the IHP SG13G2 kit in `$PDK_ROOT`. The synthesis,
-layout, simulation and equivalence tools and their versions are listed in
-`tools/README.rst`. `build/` may be a link to a folder outside the checkout.
+OpenROAD, KLayout, Verilator and the IHP SG13G2 kit in `$PDK_ROOT`. The
+synthesis, layout, simulation and equivalence tools, their versions and the
+step each runs are listed in `tools/README.rst`. `build/` may be a link to a
+folder outside the checkout.
 
 ## Contents
 
@@ -90,4 +102,7 @@ layout, simulation and equivalence tools and their versions are listed in
 | `flow/` | layout scripts and settings by stage |
 | `tools/` | tool commands, the synthesis script, hooks and notes |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, sign-off figures, run records and the layout pictures |
+| `scripts/` | the project's own checks and their benches |
+| `mk/` | make rules for CI, sign-off, own checks and models |
+| `tests/cases/` | bad inputs that each own check must fail on |
