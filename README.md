@@ -17,8 +17,9 @@ realigners. The design has 19 SRAMs.
 The design is **not signed off**, but both levels are laid out to GDS at
 full size from the frozen RTL and have a sign-off run in every mode. The
 slice's run ends OPEN: 28 checks pass and its own mutant draw catches 25 of
-30 where 26 are needed. The top's results are in the table below and in
-`runs/signoff.rst`. `signoff/pending` lists every open item with its reason.
+30 where 26 are needed. The top's whole run stopped on the machine's memory
+limit after 15 passing checks; its DRC, LVS, timing and IR checks were
+started again and had not ended at this commit (`runs/signoff.rst`). `signoff/pending` lists every open item with its reason.
 
 ![Routed top, run top-07](runs/sgdma_top_routed.png)
 
@@ -43,7 +44,7 @@ RTL of commit 203668a and the flow of commit 9a29137.
 | Slice outline | about 2:1 | 1,013.3 x 2,022.3 um (2,049,164 um2) | slice-15 |
 | Top die | column of four slices | 1,893.1 x 8,161.0 um (15,449,710 um2) | top-07 |
 | Placed setup WNS, slow corner | -0.37 ns or better | slice +0.089 ns, top +0.978 ns | slice-15, top-07 |
-| Setup and hold, every mode, both corners | no negative slack | slice +0.267 / +0.084 ns; top see `runs/signoff.rst` | sign-off slack check |
+| Setup and hold, every mode, both corners | no negative slack | slice +0.267 / +0.084 ns; top of the frozen layout still running at this commit, every mode met on commit 5e02bd7 | sign-off slack check |
 | Flat timing across the hierarchy | no negative slack | slice passes every mode; top passes func and mbist (+0.332 ns setup, +0.118 ns hold) and misses hold by 0.068 ns in shift and capture at the `rp_*` pins (open) | `make check-flat-timing` |
 | Clock insertion, flat | 5.1 ns | 3.338 ns | `make check-clock-spread` |
 | Clock skew across all slices, flat | 0.6 ns | 0.242 ns across the slices' registers, 0.467 ns with the top's own | `make check-clock-spread` |
@@ -51,7 +52,7 @@ RTL of commit 203668a and the flow of commit 9a29137.
 | Static IR drop at 1.25 times, per level | 1.0% | slice 0.25% and 0.27%, top 0.86% and 0.62% (VDD, VSS) | `make check-supply-ir` |
 | Static IR drop at 1.25 times, both levels | 2% | 1.11% and 0.88% | `make check-supply-ir` |
 | Supply EM, worst segment | 0.35 of the LEF DC limit at 1.25 times | slice 0.49, top 0.51 of the limit (Metal1 rails) | `make check-supply-em` |
-| DRC and LVS | clean | slice and top clean (main rules; the extra rules passed once on the slice) | sign-off drc, lvs |
+| DRC and LVS | clean | slice clean (main rules; the extra rules passed once on the slice); top of the frozen layout still running at this commit, clean on commit 5e02bd7 | sign-off drc, lvs |
 | Inbound rate, one slice | 91% or more | 99.2% | bench test=throughput |
 | Outbound rate, one slice | 91% or more | 98.5% | bench test=throughput |
 | Header to first host request | 12 cycles or fewer | 11 | bench test=throughput |
