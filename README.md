@@ -14,12 +14,13 @@ the register port, the TAP and MBIST. It places one hardened slice,
 tracker, frame buffers in four two-port SRAMs, a frame splitter and byte
 realigners. The design has 19 SRAMs.
 
-The design is **not signed off**, but both levels are laid out to GDS at
-full size from the frozen RTL and have a sign-off run in every mode. The
-slice's run ends OPEN: 28 checks pass and its own mutant draw catches 25 of
-30 where 26 are needed. The top's whole run stopped on the machine's memory
+The design is **not signed off**. Both levels are laid out to GDS at full
+size from the frozen RTL. The slice has a whole sign-off run in every mode,
+which ends OPEN: 28 checks pass and its own mutant draw catches 25 of 30
+where 26 are needed. The top's whole run stopped on the machine's memory
 limit after 15 passing checks; its DRC, LVS, timing and IR checks were
-started again and had not ended at this commit (`runs/signoff.rst`). `signoff/pending` lists every open item with its reason.
+started again and had not ended at this commit (`runs/signoff.rst`).
+`signoff/pending` lists every open item with its reason.
 
 ![Routed top, run top-07](runs/sgdma_top_routed.png)
 
