@@ -152,6 +152,14 @@ set_input_delay  {*}$register_outside -min 0.0              $register_inputs
 set_output_delay {*}$register_outside -max $register_budget $register_outputs
 set_output_delay {*}$register_outside -min 0.0              $register_outputs
 
+# In scan the tester times these pins from the mean tck arrival over the
+# whole chip. The slices' registers, which this level sees only as views,
+# pull that mean 0.5 ns ahead of the register port's flops behind their
+# clock multiplexer, so the flow repairs their hold against it.
+if {$sdc_mode eq "flow" && $tree_built} {
+    set_input_delay {*}[at_mean_arrival register_tck] -min -0.5 -add_delay $register_inputs
+}
+
 # ------------------------------------------------------------------------------
 # Test access port
 # ------------------------------------------------------------------------------
