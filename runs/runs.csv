@@ -39,3 +39,4 @@ top-t10,sgdma_top,6_groute,0.875,0.000,-0.155,4017,,,trial: top-06 with a spine 
 slice-14,sgdma_slice,6_groute,0.385,0.000,-0.246,0,,663595,two transfer requests per port (26895 cells after synthesis); outline 1010.9 x 2018.5; placement WNS +0.201
 slice-15,sgdma_slice,8_route,0.309,0.000,0.118,4,0,674933,frozen RTL (27163 cells); tree skew bound 0.1 ns; routed with 0 router markers and 0 opens; overflow is tracks over the adjusted capacity after the tree (all edges have free tracks); placed WNS +0.089
 top-07,sgdma_top,8_route,0.332,0.000,0.116,30569,0,950210,frozen RTL (25903 cells); die 1893.1 x 8161.0; TopMetal2 16 um and TopMetal1 4.4 um straps; overflow is tracks over the adjusted capacity after the tree (all edges have free tracks); 0 router markers and 0 opens; placed WNS +0.978
+top-08,sgdma_top,8_route,0.240,0.000,0.137,32660,0,950210,top-07 with the register port inputs' hold repaired against the whole chip's mean tck arrival (see top_register_port_hold.rst); flat shift and capture hold +0.250/+0.028 ns; 0 router markers and 0 wiring faults; a second build gave the same DEF
