@@ -59,6 +59,7 @@
       "+test=outbound",
       "+test=reorder",
       "+test=tracker",
+      "+test=release",
       "+test=end_abort",
       "+test=errors",
       "+test=reset_core",

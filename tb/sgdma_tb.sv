@@ -1460,6 +1460,109 @@ module sgdma_tb;
     endtask
 
     // =========================================================================
+    // Walk from a used-up current element on a full port
+    // =========================================================================
+
+    task automatic wait_request_done(int port, int unsigned count, string what);
+        longint start;
+        start = longint'(cycle);
+        while (xdone_count[port] < count && longint'(cycle) - start < 5000) begin
+            wait_cycles(1);
+        end
+        if (xdone_count[port] < count) begin
+            fail($sformatf("%s: request on drive port %0d never completed", what, port));
+        end
+    endtask
+
+    // Frames of at most one element each over [start, finish)
+    function automatic void send_element_frames(int port, int tag, longint start, longint finish,
+                                                int element);
+        int length;
+        while (start < finish) begin
+            length = element - int'(start % element);
+            if (longint'(length) > finish - start) begin
+                length = int'(finish - start);
+            end
+            void'(send_frame(port, tag, start, length));
+            start += length;
+        end
+    endfunction
+
+    // The outbound tag's current element is used up and the inbound tag fills
+    // the other seven entries with elements that still have bytes. The next
+    // request's only response frees the used-up entry, so it must take that
+    // entry and replace nothing. Later rounds add a frame of the inbound tag
+    // at a few shifts around that request.
+    task automatic run_release();
+        sgdma_scatter_list list;
+        sgdma_transfer     transfer;
+        int                shifts[$];
+        int                tags[$];
+        int                outbound_tag;
+        int                inbound_tag;
+        int unsigned       dones;
+        string             what;
+
+        axi_full_rate();
+        links(0, 0, 100);
+        poller_on = 1'b1;
+        // Round 0 adds no inbound frame beside the request
+        shifts    = '{0, -4, 0, 3, 7};
+
+        foreach (shifts[round]) begin
+            outbound_tag = 200 + 2 * round;
+            inbound_tag  = outbound_tag + 1;
+            what         = $sformatf("release round %0d", round);
+            tags         = '{outbound_tag, inbound_tag};
+            list = make_list(outbound_tag, 1, 1'b1, equal_lengths(4, 256), 0, 0);
+            start_tag(list);
+            list = make_list(inbound_tag, 1, 1'b0, equal_lengths(8, 256), 0, 0);
+            start_tag(list);
+
+            // Used-up current element
+            dones = xdone_count[1];
+            void'(send_request(1, outbound_tag, 0, 256));
+            wait_request_done(1, dones + 1, what);
+
+            // Seven entries with bytes left
+            void'(send_frame(1, inbound_tag, 6 * 256 + 64, 64));
+            wait_traffic(5000, what);
+            wait_written(5000, what);
+            wait_cycles(50);
+
+            // Walk of one response on the full port
+            dones = xdone_count[1];
+            if (round == 0) begin
+                void'(send_request(1, outbound_tag, 256, 256));
+            end else if (shifts[round] < 0) begin
+                void'(send_frame(1, inbound_tag, 2 * 256 + 200, 100));
+                wait_cycles(-shifts[round]);
+                void'(send_request(1, outbound_tag, 256, 256));
+            end else begin
+                transfer = send_request(1, outbound_tag, 256, 256);
+                wait_accepted(transfer);
+                wait_cycles(shifts[round]);
+                void'(send_frame(1, inbound_tag, 2 * 256 + 200, 100));
+            end
+            wait_request_done(1, dones + 1, what);
+            wait_traffic(5000, what);
+
+            // Rest of both tags
+            if (round == 0) begin
+                send_element_frames(1, inbound_tag, 0, 6 * 256 + 64, 256);
+            end else begin
+                send_element_frames(1, inbound_tag, 0, 2 * 256 + 200, 256);
+                send_element_frames(1, inbound_tag, 2 * 256 + 300, 6 * 256 + 64, 256);
+            end
+            send_element_frames(1, inbound_tag, 6 * 256 + 128, 8 * 256, 256);
+            wait_traffic(5000, what);
+            wait_written(5000, what);
+            void'(send_request(1, outbound_tag, 512, 512));
+            close_phase(tags, 10000, what);
+        end
+    endtask
+
+    // =========================================================================
     // Tag end with frames in flight, abort and tag reuse
     // =========================================================================
 
@@ -2922,6 +3025,7 @@ module sgdma_tb;
             "outbound":    watchdog_cycles = 25000;
             "reorder":     watchdog_cycles = 32000;
             "tracker":     watchdog_cycles = 32000;
+            "release":     watchdog_cycles = 20000;
             "end_abort":   watchdog_cycles = 30000;
             "errors":      watchdog_cycles = 20000;
             "reset_core":  watchdog_cycles = 20000;
@@ -2938,6 +3042,7 @@ module sgdma_tb;
             "outbound":    run_outbound();
             "reorder":     run_reorder();
             "tracker":     run_tracker();
+            "release":     run_release();
             "end_abort":   run_end_abort();
             "errors":      run_errors();
             "reset_core":  run_reset_core();
