@@ -16,8 +16,10 @@ clock and power budgets. Only faults shown by a concrete case are kept.
 Findings R1 to R12, m1 and m2 were fixed before design work began. S1 to
 S5 are further cases, whose fixes changed the walk and tracker rules and
 added the capture timing run. S6 to S10 were found by the first placements
-and simulations of the full design. Every fix is now part of the Planet-SGDMA
-specification.
+and simulations of the full design, S11 to S14 by the first routed runs,
+their sign-off and the project's own checks. S15 was found by a bench case
+after the RTL freeze and S16 by the flat timing of the routed top. Every fix
+is now part of the Planet-SGDMA specification.
 
 The table below gives each failing case, its severity, the fix, and the run
 that covers it. Runs named ``test=`` are testbench runs.
@@ -148,6 +150,15 @@ S14   The top's 8 um TopMetal2 and 2.2 um       serious   Straps of 16 um on Top
       current into its first TopVia2 (1.012 of
       the EM limit) and left 1.16% of drop in
       the spine at 1.25 times the power.
+S15   A walk from a used-up current element     serious   No replacement in the cycle in which the  test=release
+      on a full port replaced an entry of                 walk's first response frees its tag's
+      another tag, which then got ``OFFSET``,             used-up element; the fill takes that
+      although the response freed the used-up             entry in the next cycle.
+      entry one cycle later.
+S16   The register port's input flops missed    serious   The flow repairs those inputs' hold       ``make check-flat-timing``
+      hold in scan by 0.068 ns, flat, against             against the chip's mean ``tck`` arrival
+      the chip's mean ``tck`` arrival, which              (run top-08).
+      the slices' registers set 0.5 ns earlier.
 ====  ========================================  ========  ========================================  ==============================
 
 The capture mode of S5 is timed in both levels' sign-off runs and flat by

@@ -902,6 +902,11 @@ has 25,903 cells of its own (10,792 flops, 680,694 um2). The slice's outline is 
 top's 1,893.1 x 8,161.0 um (15,449,710 um2). A later change of the RTL
 needs a reason from a report, a review finding or a failing test.
 
+One change followed the freeze, for the failing bench case ``test=release``
+(review finding S15). The reorder tracker replaced an entry of another tag
+in the cycle in which a walk's first response freed its tag's used-up
+element, against section 4.2. It now replaces nothing in that cycle.
+
 10 Power
 ========
 

@@ -179,6 +179,7 @@ module sgdma_reorder_tracker #(
     logic [DEPTH-1:0] refill_candidates;
     logic [DEPTH-1:0] last_candidates;
     logic             need_room;
+    logic             releasing;
     logic             fill_blocked;
     logic             refill_ok;
     logic             last_ok;
@@ -216,15 +217,18 @@ module sgdma_reorder_tracker #(
     assign has_waiter      = (|waiter_match) && !rsp_aborted;
     assign waiter          = !waiter_match[0];
 
-    // Room is made while a walk is in flight, so the fill finds it
-    assign need_room    = !free_available && ((|walk_record) || (rsp_valid && has_waiter && !rsp_error));
+    // Room is made while a walk is in flight, so the fill finds it. A walk's
+    // first response that frees its tag's used-up element fills that entry
+    // in the next cycle, so nothing is replaced for it.
+    assign need_room    = !free_available && !releasing &&
+                          ((|walk_record) || (rsp_valid && has_waiter && !rsp_error));
     assign fill_blocked = rsp_valid && has_waiter && !rsp_error && !free_available;
 
     assign refill_ok = need_room && (|refill_candidates) && !retire_valid;
 
     // Last resort: nothing else can free an entry and every client waits,
     // on a walk of its own or for its turn to walk
-    assign last_ok = fill_blocked && !(|refill_candidates) && (&(client_stuck | client_refused)) &&
+    assign last_ok = fill_blocked && !releasing && !(|refill_candidates) && (&(client_stuck | client_refused)) &&
                      !t2_valid && !t3_valid && (|last_candidates) && !replaced_valid;
 
     assign evict_start = (refill_ok || last_ok) && !evict_follow;
@@ -568,6 +572,7 @@ module sgdma_reorder_tracker #(
     // hold an entry that the walk's own elements need.
     assign walk_moved   = rsp_valid && has_waiter && !rsp_error;
     assign retired_held = walk_moved ? walk_record_held[waiter] : '0;
+    assign releasing    = |(retired_held & entry_exhausted);
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
 
