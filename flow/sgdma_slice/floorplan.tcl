@@ -35,6 +35,11 @@ set core_width  [expr {$core_area / $core_height}]
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
+# The outline was frozen with the RTL, and a later netlist keeps it
+if {[info exists frozen_core_size]} {
+    lassign $frozen_core_size core_width core_height
+}
+
 lassign $core_margin margin_bottom margin_top margin_left margin_right
 set die_width  [expr {$core_width + $margin_left + $margin_right}]
 set die_height [expr {$core_height + $margin_bottom + $margin_top}]

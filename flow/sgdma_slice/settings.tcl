@@ -12,6 +12,9 @@ set utilization     0.50
 set aspect_ratio    2.0
 set core_margin     {7.56 7.56 4.80 4.80}
 
+# Core of the frozen netlist at 50%, kept for later netlists
+set frozen_core_size {1003.68 2007.18}
+
 set sram_master     RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_orients   {R90 R270}
 
