@@ -54,7 +54,6 @@
       "+test=outbound",
       "+test=reorder",
       "+test=tracker",
-      "+test=release",
       "+test=end_abort",
       "+test=errors",
       "+test=reset_core",

@@ -3024,7 +3024,7 @@ module sgdma_tb;
             "inbound":     watchdog_cycles = 25000;
             "outbound":    watchdog_cycles = 25000;
             "reorder":     watchdog_cycles = 32000;
-            "tracker":     watchdog_cycles = 32000;
+            "tracker":     watchdog_cycles = 40000;
             "release":     watchdog_cycles = 20000;
             "end_abort":   watchdog_cycles = 30000;
             "errors":      watchdog_cycles = 20000;
@@ -3041,7 +3041,10 @@ module sgdma_tb;
             "inbound":     run_inbound();
             "outbound":    run_outbound();
             "reorder":     run_reorder();
-            "tracker":     run_tracker();
+            "tracker":     begin
+                run_tracker();
+                run_release();
+            end
             "release":     run_release();
             "end_abort":   run_end_abort();
             "errors":      run_errors();
