@@ -1575,6 +1575,7 @@ module sgdma_tb;
         int                tags[$];
         int unsigned       received;
         int unsigned       sent;
+        int unsigned       completed;
         longint            start;
 
         // End while the last frame streams in, and while its writes wait.
@@ -1745,6 +1746,48 @@ module sgdma_tb;
             wait_dones(20000, "quick reuse");
         end
         model.check_errors_seen("quick reuse");
+
+        // Abort an outbound request while its walk waits to fetch, on slice 0.
+        // The request ends with error once the port has given the walk up.
+        axi_random(70, 10);
+        links(0, 0, 100);
+        poller_interval    = 100;
+        axi_config.hold_ar = 1'b1;
+        list = make_list(18, 1, 1'b1, random_lengths(4, 100, 400), 0, 50);
+        start_tag(list);
+        completed = xdone_count[1];
+        transfer  = send_request(1, 18, list.total_length - 60, 50);
+        wait_accepted(transfer);
+        wait_cycles(60);
+
+        // The request can complete before the abort's register access does
+        foreach (model.open_requests[1][i]) begin
+            if (model.open_requests[1][i].tag == 18) begin
+                model.open_requests[1][i].may_error = 1'b1;
+                model.open_requests[1][i].aborted   = 1'b1;
+            end
+        end
+        model.expect_error(CAUSE_TAG_STATE, 1, 18, 1'b1);
+        abort_tag(18);
+        wait_cycles(200);
+        axi_config.hold_ar = 1'b0;
+        wait_dones(20000, "abort while an outbound walk waits to fetch");
+        if (xdone_count[1] != completed + 1) begin
+            fail("abort while an outbound walk waits to fetch: the request did not complete once");
+        end
+        poll_logs();
+        model.check_errors_seen("abort while an outbound walk waits to fetch");
+
+        // Both ports of the slice walk again, the aborted tag among them
+        list = make_list(18, 1, 1'b1, random_lengths(3, 100, 1500), 30, 70);
+        start_tag(list);
+        void'(send_request(1, 18, 0, list.total_length));
+        list = make_list(19, 0, 1'b0, random_lengths(3, 100, 1500), 30, 70);
+        start_tag(list);
+        stage_frames(0, 19, 0, list.total_length, 30, 10);
+        send_staged_frames(0, '{19});
+        tags = '{18, 19};
+        close_phase(tags, 20000, "walks after an outbound walk was given up");
     endtask
 
     // =========================================================================
