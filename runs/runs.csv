@@ -40,3 +40,5 @@ slice-14,sgdma_slice,6_groute,0.385,0.000,-0.246,0,,663595,two transfer requests
 slice-15,sgdma_slice,8_route,0.309,0.000,0.118,4,0,674933,frozen RTL (27163 cells); tree skew bound 0.1 ns; routed with 0 router markers and 0 opens; overflow is tracks over the adjusted capacity after the tree (all edges have free tracks); placed WNS +0.089
 top-07,sgdma_top,8_route,0.332,0.000,0.116,30569,0,950210,frozen RTL (25903 cells); die 1893.1 x 8161.0; TopMetal2 16 um and TopMetal1 4.4 um straps; overflow is tracks over the adjusted capacity after the tree (all edges have free tracks); 0 router markers and 0 opens; placed WNS +0.978
 top-08,sgdma_top,8_route,0.240,0.000,0.137,32660,0,950210,top-07 with the register port inputs' hold repaired against the whole chip's mean tck arrival (see top_register_port_hold.rst); flat shift and capture hold +0.250/+0.028 ns; 0 router markers and 0 wiring faults; a second build gave the same DEF
+slice-16,sgdma_slice,8_route,0.340,0.000,0.114,5,0,684673,RTL with the tracker release fix (27105 cells); outline of the frozen netlist kept (core 1003.68 x 2007.18 um at 49.9%); 0 router markers and 0 wiring faults; placed WNS +0.334
+top-09,sgdma_top,8_route,0.214,0.000,0.103,26972,0,949156,views of slice-16 with the register port hold repair of top-08; 0 router markers and 0 wiring faults; placed WNS +0.806
