@@ -905,7 +905,9 @@ needs a reason from a report, a review finding or a failing test.
 One change followed the freeze, for the failing bench case ``test=release``
 (review finding S15). The reorder tracker replaced an entry of another tag
 in the cycle in which a walk's first response freed its tag's used-up
-element, against section 4.2. It now replaces nothing in that cycle.
+element, against section 4.2. It now replaces nothing in that cycle. The
+slice then has 27,105 cells (520,214 um2) and keeps the frozen outline, at
+49.9% utilization.
 
 10 Power
 ========
@@ -916,7 +918,7 @@ element, against section 4.2. It now replaces nothing in that cycle.
 VDD and VSS each enter at six TopMetal2 taps from the core ring, three on
 each long edge of the top, at one sixth, one half and five sixths of the die
 height (for VDD at 1,337.56, 4,097.56 and 6,797.56 um from the south edge,
-and 30 um beside them for VSS, run top-07). The
+and 30 um beside them for VSS, run top-09). The
 top's grid uses TopMetal2 and joins the slices' TopMetal1 pins by a macro
 grid. The peak workload is four ports reading and four writing 1 KB frames
 with tags interleaved. It is the testbench's workload run
