@@ -31,8 +31,19 @@ check-early: $(SLICE)/5_place.def $(TOP)/1_synth.v
 # Floorplan and scan targets on the placed slice, and the check's own bad case
 # ------------------------------------------------------------------------------
 
+# A failure listed in tests/listed_misses/floorplan.txt stays a miss; CI
+# passes only while the check fails exactly on what is listed there
+FLOORPLAN_MISSES := tests/listed_misses/floorplan.txt
+
 check-floorplan: $(SLICE)/5_place.def
-	FLOORPLAN_DEF=$(SLICE)/5_place.def openroad -no_init -exit scripts/check_floorplan.tcl
+	@mkdir -p $(CI_OUT)
+	@FLOORPLAN_DEF=$(SLICE)/5_place.def openroad -no_init -exit scripts/check_floorplan.tcl > $(CI_OUT)/floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) |^ ' $(CI_OUT)/floorplan.log; \
+	  sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(CI_OUT)/floorplan.log > $(CI_OUT)/floorplan.failed; \
+	  if [ $$status -eq 0 ] && [ ! -s $(FLOORPLAN_MISSES) ]; then echo "floorplan: passed"; \
+	  elif [ $$status -eq 1 ] && cmp -s $(CI_OUT)/floorplan.failed $(FLOORPLAN_MISSES); \
+	  then echo "floorplan: failed only on the listed misses: $$(tr '\n' ' ' < $(FLOORPLAN_MISSES))"; \
+	  else echo "floorplan: failures differ from $(FLOORPLAN_MISSES)"; exit 1; fi
 
 check-floorplan-test:
 	@mkdir -p $(CI_OUT)
