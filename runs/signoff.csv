@@ -5,16 +5,16 @@ sgdma_slice,bench_outbound_rate_pct,98.5
 sgdma_slice,bench_workload_axi_rate_gbps,32.65
 sgdma_slice,bench_workload_end_ns,41212
 sgdma_slice,bench_workload_start_ns,16558
-sgdma_slice,cell_area_um2,718871
+sgdma_slice,cell_area_um2,721600
 sgdma_slice,core_area_um2,2.01457e+06
 sgdma_slice,die_area_um2,2.04916e+06
 sgdma_slice,excepted_endpoints,32
 sgdma_slice,exceptions,8
-sgdma_slice,hold_slack_ns,0.08445
+sgdma_slice,hold_slack_ns,0.093749
 sgdma_slice,max_delays_ns,20
 sgdma_slice,period_ns,7.407
-sgdma_slice,power_mw,24.555
-sgdma_slice,setup_slack_ns,0.267178
-sgdma_slice,synth_cells,27663
+sgdma_slice,power_mw,24.6988
+sgdma_slice,setup_slack_ns,0.267323
+sgdma_slice,synth_cells,27461
 sgdma_slice,timed_endpoints,60288
-sgdma_slice,wire_length_um,2.9579e+06
+sgdma_slice,wire_length_um,2.93751e+06

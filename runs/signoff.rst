@@ -1,31 +1,27 @@
 .. ============================================================================
 .. signoff.rst
-.. Sign-off runs of the frozen design and the own checks
+.. Sign-off runs of the released layouts and the own checks
 .. ============================================================================
 
-==========================
-Sign-off of the frozen RTL
-==========================
+=======================
+Sign-off of the design
+=======================
 
-``make signoff`` was run on a clean checkout of commit 9a29137 (RTL of
-commit 203668a), with the layouts of runs slice-15 and top-07. It ran the
-sign-off command on the slice and then the top, in the modes ``func``,
-``shift``, ``mbist`` and ``capture`` at the slow, typical and fast corners,
-and then the project's own checks. The figures went to ``runs/signoff.csv``
-with ``--record``. The kit's extra DRC rules were left out at both levels,
-as a release of over 10,000 cells leaves them out; they ran once on the
-slice's first routed layout, for 51 minutes, and passed.
+The sign-off command ran on the slice and then on the top, each a whole run
+in the modes ``func``, ``shift``, ``mbist`` and ``capture`` at the slow,
+typical and fast corners, with ``--record``. The design is the RTL after
+the tracker fix of review finding S15, laid out as runs slice-16 and
+top-09 from commit ba3ee7c, with the bench of that commit. The figures are
+in ``runs/signoff.csv``. The kit's extra DRC rules were left out at both
+levels, as a release of over 10,000 cells leaves them out; they ran once on
+the slice's first routed layout, for 51 minutes, and passed.
 
 1 Slice
 =======
 
-The slice's run ended with 27 checks passed and its mutant draw failed
-(22 of 30 caught where 26 are needed). With that draw listed as open, a
-second whole run of the same layout ended ``SIGNOFF OPEN``: 28 passed, open
-mutants. Bench cases added after the freeze (commit 5bc5043) raise the
-draw to 25 of 30 (``signoff run signoff/sgdma_slice.toml --only
-bench,mutants``); the five left change no output that the specification
-defines, and stay listed in ``signoff/pending``.
+The slice's run ended ``SIGNOFF PASS``: 28 checks passed, and frozen,
+rebuilt, levels, goals and faults had nothing to judge. Its mutant draw
+catches 26 of 30 over all modules and 17 of 20 in control logic.
 
 The table gives the worst setup and hold slack of each mode and corner in
 the slack check (ns). Shift and capture run at the 40 ns test clock.
@@ -33,58 +29,109 @@ the slack check (ns). Shift and capture run at the 40 ns test clock.
 ========  ==================  ========  =======
 Mode      Corner              Setup     Hold
 ========  ==================  ========  =======
-func      slow_1p08V_125C     0.267     0.313
-func      typ_1p20V_25C       1.165     0.187
-func      fast_1p32V_m40C     1.664     0.084
-shift     slow_1p08V_125C     17.784    0.313
-shift     fast_1p32V_m40C     19.060    0.084
-mbist     slow_1p08V_125C     0.267     0.313
-mbist     fast_1p32V_m40C     1.664     0.084
-capture   slow_1p08V_125C     17.784    0.313
-capture   fast_1p32V_m40C     19.060    0.084
+func      slow_1p08V_125C     0.267     0.342
+func      typ_1p20V_25C       1.182     0.208
+func      fast_1p32V_m40C     1.696     0.094
+shift     slow_1p08V_125C     16.745    0.342
+shift     fast_1p32V_m40C     18.721    0.094
+mbist     slow_1p08V_125C     0.267     0.342
+mbist     fast_1p32V_m40C     1.696     0.094
+capture   slow_1p08V_125C     16.745    0.342
+capture   fast_1p32V_m40C     18.721    0.094
 ========  ==================  ========  =======
 
-Other figures of the run: power 24.6 mW at the workload, 60,288 timed
-endpoints, 8 exceptions over 32 endpoints, DRC and LVS clean, gate-level
-simulation of all twelve runs on the synthesized and final netlists from
-three random starts and all ones, and equivalence of both netlists with
-the RTL (``scan_en`` held at 0).
+Other figures of the run: power 24.70 mW at the workload, clock latency
+1.869 ns and skew 0.231 ns, 60,288 timed endpoints, 8 exceptions over 32
+endpoints, DRC and LVS clean, 98.8% of lines and 97.7% of branches
+covered, gate-level simulation of all twelve runs on the synthesized and
+final netlists from three random starts and all ones, and equivalence of
+both netlists with the RTL (``scan_en`` held at 0).
+
+The four survivors of the slice's draw are 2 (an MBIST phase that is
+always the same before ENABLE), 21 (an acknowledge offered one cycle
+earlier, still after the top has taken the request ahead of it), 23 (the
+turn between the two ports' walks) and 26 (the inbound mapper counted as
+stuck one cycle early), each judged by reading the RTL to change no output
+that the specification defines. A bench case that measures the turn between
+the two ports' element fetches caught the same change as 23 on the frozen
+RTL's mutant netlist. It needs a thirteenth bench run, which the sign-off
+command does not take, and a rule on the turn that the specification does
+not state, so it is not part of the bench.
 
 2 Top
 =====
 
-The top's whole run was stopped by the machine's memory limit after its
-power check, while its DRC was still running: 15 checks had passed (lock,
-design, size, structure, equiv, bench, rtl, coverage, gatesim, mutants,
-placement, grid, crossings, antenna, power), and LVS had ended in an error,
-since it had started while the slice's second run had emptied the slice's
-folder and found no record that the slice was clean. The remaining checks
-were started again on the same layout, LVS alone
-(``--only lvs --out build/final2/top_lvs``) and the rest together
-(``--only drc,corners,parasitics,slack,clocks,electrical,sdc,constrained,
-exceptions,ir,levels,record --record``). Both were still running when this
-record was written, so the top's DRC, LVS, slack, clocks, electrical,
-constraint and IR checks of the frozen layout have no result here. The
-whole run of the top on commit 5e02bd7, before the protocol-rule RTL and
-the widened top straps, passed DRC, LVS, parasitics, electrical, slack (90
-of 90 items in every mode and corner) and corners.
+The top's whole run (``signoff run signoff/sgdma_top.toml --record``) was
+started on run top-09 with the slice's passing run in place, and had not
+ended when this record was written. The sign-off command runs the top's
+tool sessions one or a few at a time, and its timing audit, which the
+clocks, sdc, constrained and exceptions checks share, ran for almost an
+hour on one mode without ending in the earlier run of top-08; the four
+modes together are expected to take several hours. These checks had passed at the time of
+writing:
 
-``runs/signoff.csv`` holds the slice's figures, written by the slice's run
-with ``--record``; the top's figures are not recorded yet.
+==============  ==========================================================
+Checks          Result
+==============  ==========================================================
+function        lock, design, bench (17 items), coverage (98.6% of lines,
+                97.7% of branches), mutants (26 of 30 and 18 of 20),
+                gatesim (24 runs)
+logic           size, structure, equiv, rtl, crossings (16 items)
+layout          placement, grid, antenna, power (5 items)
+decks           drc (main rules), lvs (12 items)
+timing          parasitics, electrical (37 items), slack (90 of 90 items in
+                every mode and corner), corners (18 items)
+==============  ==========================================================
 
-The mutant draw of the top catches 26 of 30 and 18 of 20. Its six
-survivors (2, 5, 12 and 16 of all, 103 and 105 of control) change no output
-that the specification defines: a retired slot's flags that the next frame
-clears, a MBIST phase that is always the same before ENABLE, a command
-queue entry written half a cycle early with the same data, the order of
-done log entries across slices, ``dpN_xdone_error`` while ``dpN_xdone_valid``
-is low, and an acknowledge that only ever answers a command of a valid tag.
+Routing, macros, clocks, sdc, constrained, exceptions and record had not
+ended. The slack check's own reports are complete, and the table below
+comes from them.
+
+A run of only the ir and levels checks (``--only ir,levels``) on the same
+layout passed both: the static drop at the workload's power is 7.5 mV
+(0.63%), and the slice's whole run is recognised as passing on this GDS
+and RTL.
+
+The table gives the worst setup and hold slack of each mode and corner in
+the slack check's reports (ns).
+
+========  ==================  ========  =======
+Mode      Corner              Setup     Hold
+========  ==================  ========  =======
+func      slow_1p08V_125C     0.043     0.394
+func      typ_1p20V_25C       1.649     0.224
+func      fast_1p32V_m40C     2.268     0.100
+shift     slow_1p08V_125C     5.251     0.316
+shift     fast_1p32V_m40C     7.938     0.049
+mbist     slow_1p08V_125C     0.043     0.394
+mbist     fast_1p32V_m40C     2.268     0.100
+capture   slow_1p08V_125C     5.251     0.316
+capture   fast_1p32V_m40C     7.938     0.049
+========  ==================  ========  =======
+
+The worst setup path runs in the context manager, from ``check_tag[1]`` to
+a response's host address register, at +0.043 ns. The flow's own timer and
+the project's flat timing read +0.214 ns for the worst path; sign-off times
+the slow corner with maximum RC (the extraction's capacitance times 1.12).
+
+The top's mutant draw catches 26 of 30 and 18 of 20. Its six survivors
+(2, 5, 12 and 16 of all, 103 and 105 of control) change no output that the
+specification defines: a retired slot's flags that the next frame clears, a
+MBIST phase that is always the same before ENABLE, a command queue entry
+written half a cycle early with the same data, the order of done log
+entries across slices, ``dpN_xdone_error`` while ``dpN_xdone_valid`` is
+low, and an acknowledge that only ever answers a command of a valid tag.
+
+The earlier whole run of the top on run top-08 (frozen RTL, commit
+09e9113) passed every check it reached, drc and lvs among them, before it
+was stopped for the tracker fix; its audit had run for an hour on one
+mode.
 
 3 Own checks
 ============
 
-``make signoff`` ran the project's own checks after the two levels. Their
-reports are in ``build/<level>/own/``.
+The project's own checks ran on the same layouts. Their reports are in
+``build/<level>/own/``.
 
 ==========================  ======  =====================================================
 Check                       Result  Figures
@@ -92,27 +139,55 @@ Check                       Result  Figures
 scan shift                  pass    4 slice chains of 1,668 to 1,669 cells; 20 top chains,
                                     the top's own of 5,314, 5,313, 70 and 95 cells
 four-state reset            pass    25 slice and 65 top control outputs known after reset
-flat timing, slice          pass    func setup +0.286 ns, hold +0.118 ns (fast)
-flat timing, top            fail    func and mbist pass (setup +0.332 ns, hold +0.118 ns);
-                                    shift and capture miss hold by 0.068 ns (slow) and
-                                    0.032 ns (fast) at the ``rp_*`` pins
-clock insertion and skew    pass    insertion 3.338 ns; skew 0.242 ns across the slices'
-                                    registers, 0.467 ns with the top's own
-slice utilization           pass    54.8% (cells without fill plus SRAMs over the core)
-supply EM                   pass    worst 0.49 (slice) and 0.51 (top) of the limit, both
-                                    on Metal1 rails
-supply IR at 1.25 times     pass    slice 0.25% and 0.27%, top 0.86% and 0.62%, both
-                                    levels 1.11% and 0.88% (VDD, VSS)
+flat timing, slice          pass    every mode; func setup +0.319 ns (slow), hold +0.110 ns
+                                    (fast)
+flat timing, top            pass    every mode; func setup +0.214 ns (slow), hold +0.108 ns
+                                    (fast); shift and capture hold +0.237 ns (slow) and
+                                    +0.028 ns (fast)
+clock insertion and skew    pass    insertion 3.572 ns; skew 0.262 ns across the slices'
+                                    registers, 0.302 ns with the top's own
+slice utilization           pass    54.9% (cells without fill plus SRAMs over the core)
+supply EM                   pass    worst 0.58 (slice) and 0.59 (top) of the limit, all on
+                                    Metal1 rails
+supply IR at 1.25 times     pass    slice 0.42% and 0.42%, top 0.68% and 0.62%, both
+                                    levels 1.10% and 1.04% (VDD, VSS)
 ==========================  ======  =====================================================
 
 The supply checks take the power of the workload's RTL simulation, renamed
-onto the final netlists: 28.3 mW a slice and 150.9 mW for the whole design
+onto the final netlists: 28.4 mW a slice and 151.4 mW for the whole design
 at the typical corner. Only the registers and ports come from the dump
 (about 7% of the slice's pins and 12% of the top's); the timer carries the
 activity through the logic.
 
-The flat hold miss is between the tester's pins and the register port's
-input registers in the test modes. The flat run takes the pins' reference
-from the mean clock arrival over every register, slices included (3.47
-ns), while those flops see ``tck`` through the register clock multiplexer
-at 3.97 ns. It stands open in ``signoff/pending``.
+The slice's drop and EM ratio rose from 0.25% and 0.49 (run slice-15) to
+0.42% and 0.58 (run slice-16), both well inside their limits. Both worst
+points sit on the Metal1 rails beside a frame buffer SRAM. The cause of the
+rise was not analysed.
+
+4 Open items and weaknesses
+===========================
+
+These items are known and not closed. None fails a sign-off check.
+
+* Protocol rules P2, P3, P4 and P12 have assertions that have not been seen
+  to fail on a broken design, and P7's counterexample needs a tracker of
+  depth 2 (``signoff/pending``).
+* By reading the RTL, not confirmed in simulation: the inbound mapper keeps
+  presenting its lookup after its frame has been discarded, so the tracker
+  can grant it and take the frame's bytes off an entry's count, and that
+  lookup's result could reach the mapper while it waits on the next frame.
+* The bench marks an aborted tag's open requests in its model only once the
+  abort's register write has completed, so a request that ends during that
+  write is judged as not aborted. The end_abort phases that catch slice
+  mutant 0 allow for it; other cases do not.
+* The slice's sign-off run gives 25.3 s for the bench's twelve runs
+  (figure ``rtl_simulation_s``), but on a fully loaded machine they took up
+  to 41 s of CPU, against the sign-off command's advice of 40 s together.
+* The kit's extra DRC rules have run once, on the first routed slice; the
+  top's spine has not been checked against them. Density is not checked.
+* Activity for the supply checks comes from the RTL dump of registers and
+  ports only; the timer propagates it through the logic.
+* The top's own scan chains are unbalanced by clock domain (5,314, 5,313,
+  70 and 95 cells).
+* The top's post-tree global route stays over the adjusted capacity on many
+  edges (all with free tracks); detailed routing closes with 0 markers.

@@ -14,17 +14,20 @@ the register port, the TAP and MBIST. It places one hardened slice,
 tracker, frame buffers in four two-port SRAMs, a frame splitter and byte
 realigners. The design has 19 SRAMs.
 
-The design is **not signed off**. Both levels are laid out to GDS at full
-size from the frozen RTL. The slice has a whole sign-off run in every mode,
-which ends OPEN: 28 checks pass and its own mutant draw catches 25 of 30
-where 26 are needed. The top's whole run stopped on the machine's memory
-limit after 15 passing checks; its DRC, LVS, timing and IR checks were
-started again and had not ended at this commit (`runs/signoff.rst`).
-`signoff/pending` lists every open item with its reason.
+The design is **not signed off** yet. Both levels are laid out to GDS at
+full size. The slice's whole sign-off run, in every mode at three corners,
+ends `SIGNOFF PASS` (28 checks). The top's whole run had passed every
+check it had reached when this commit was made (bench, coverage, mutants,
+gate-level simulation, equivalence, crossings, DRC, LVS, slack in every
+mode and corner, electrical, power and the rest), and a run of its ir and
+levels checks alone passed; its routing, macros, clocks, sdc, constrained
+and exceptions checks had not ended, since the top's timing audit takes
+over an hour a mode (`runs/signoff.rst`). `signoff/pending`
+lists every open item with its reason.
 
-![Routed top, run top-07](runs/sgdma_top_routed.png)
+![Routed top, run top-09](runs/sgdma_top_routed.png)
 
-The routed top (run top-07, 8 um a pixel): the spine with the three
+The routed top (run top-09, 8 um a pixel): the spine with the three
 context SRAMs against its west edge, and the four slices stacked east of it,
 slices 2 and 3 mirrored so that every slice's host pins face the centre.
 
@@ -33,34 +36,35 @@ slices 2 and 3 mirrored so that every slice's host pins face the centre.
 The table gives each target of the specification against the latest
 measurement and the run that made it. Layout runs are listed in
 `runs/runs.csv`, sign-off figures in `runs/signoff.csv`, and the sign-off
-runs and own checks in `runs/signoff.rst`. All figures come from the frozen
-RTL of commit 203668a and the flow of commit 9a29137.
+runs and own checks in `runs/signoff.rst`. All figures come from commit
+ba3ee7c: the RTL frozen at commit 203668a with the tracker fix of review
+finding S15, laid out as runs slice-16 and top-09.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice cells (synthesis) | 34,000 (17,000 planned) | 27,163 | slice-15 |
-| Top cells of its own (synthesis) | 28,000 (14,000 planned) | 25,903 | top-07 |
-| Tracker depth per port | 8 to 20 | 8 | slice-15 |
-| Slice utilization at floorplan | 50% | 50.0% | slice-15 |
-| Slice outline | about 2:1 | 1,013.3 x 2,022.3 um (2,049,164 um2) | slice-15 |
-| Top die | column of four slices | 1,893.1 x 8,161.0 um (15,449,710 um2) | top-07 |
-| Placed setup WNS, slow corner | -0.37 ns or better | slice +0.089 ns, top +0.978 ns | slice-15, top-07 |
-| Setup and hold, every mode, both corners | no negative slack | slice +0.267 / +0.084 ns; top of the frozen layout still running at this commit, every mode met on commit 5e02bd7 | sign-off slack check |
-| Flat timing across the hierarchy | no negative slack | slice passes every mode; top passes func and mbist (+0.332 ns setup, +0.118 ns hold) and misses hold by 0.068 ns in shift and capture at the `rp_*` pins (open) | `make check-flat-timing` |
-| Clock insertion, flat | 5.1 ns | 3.338 ns | `make check-clock-spread` |
-| Clock skew across all slices, flat | 0.6 ns | 0.242 ns across the slices' registers, 0.467 ns with the top's own | `make check-clock-spread` |
-| Slice utilization, routed | 60% (own limit) | 54.8% | `make check-utilization` |
-| Static IR drop at 1.25 times, per level | 1.0% | slice 0.25% and 0.27%, top 0.86% and 0.62% (VDD, VSS) | `make check-supply-ir` |
-| Static IR drop at 1.25 times, both levels | 2% | 1.11% and 0.88% | `make check-supply-ir` |
-| Supply EM, worst segment | 0.35 of the LEF DC limit at 1.25 times | slice 0.49, top 0.51 of the limit (Metal1 rails) | `make check-supply-em` |
-| DRC and LVS | clean | slice clean (main rules; the extra rules passed once on the slice); top of the frozen layout still running at this commit, clean on commit 5e02bd7 | sign-off drc, lvs |
+| Slice cells (synthesis) | 34,000 (17,000 planned) | 27,105 | slice-16 |
+| Top cells of its own (synthesis) | 28,000 (14,000 planned) | 25,903 | top-09 |
+| Tracker depth per port | 8 to 20 | 8 | slice-16 |
+| Slice utilization at floorplan | 50% | 49.9% (outline of the frozen netlist) | slice-16 |
+| Slice outline | about 2:1 | 1,013.3 x 2,022.3 um (2,049,156 um2) | slice-16 |
+| Top die | column of four slices | 1,893.1 x 8,161.0 um (15,449,710 um2) | top-09 |
+| Placed setup WNS, slow corner | -0.37 ns or better | slice +0.334 ns, top +0.806 ns | slice-16, top-09 |
+| Setup and hold, every mode, both corners | no negative slack | slice +0.267 / +0.094 ns; top +0.043 / +0.049 ns (slack check passed, whole run not ended) | sign-off slack check |
+| Flat timing across the hierarchy | no negative slack | every mode of both levels passes; top func +0.214 ns setup, +0.108 ns hold; shift and capture hold +0.028 ns | `make check-flat-timing` |
+| Clock insertion, flat | 5.1 ns | 3.572 ns | `make check-clock-spread` |
+| Clock skew across all slices, flat | 0.6 ns | 0.262 ns across the slices' registers, 0.302 ns with the top's own | `make check-clock-spread` |
+| Slice utilization, routed | 60% (own limit) | 54.9% | `make check-utilization` |
+| Static IR drop at 1.25 times, per level | 1.0% | slice 0.42% and 0.42%, top 0.68% and 0.62% (VDD, VSS) | `make check-supply-ir` |
+| Static IR drop at 1.25 times, both levels | 2% | 1.10% and 1.04% | `make check-supply-ir` |
+| Supply EM, worst segment | 0.35 of the LEF DC limit at 1.25 times | slice 0.58, top 0.59 of the limit (Metal1 rails) | `make check-supply-em` |
+| DRC and LVS | clean | slice clean (main rules; the extra rules passed once on the slice); top clean (main rules) | sign-off drc, lvs |
 | Inbound rate, one slice | 91% or more | 99.2% | bench test=throughput |
 | Outbound rate, one slice | 91% or more | 98.5% | bench test=throughput |
 | Header to first host request | 12 cycles or fewer | 11 | bench test=throughput |
 | Peak workload, aggregate AXI rate | | 32.65 Gb/s | bench test=workload |
 | Bench runs passing on the RTL and both netlists | 12 of 12 | 12 of 12, from random and all-ones starts | sign-off bench, gatesim |
-| Coverage, lines and branches | 90% | 98.5% and 97.5% | sign-off coverage (top) |
-| Mutants caught, all and control | 85%, 70% | top 26 of 30 and 18 of 20; slice 22 of 30 (open) | sign-off mutants |
+| Coverage, lines and branches | 90% | slice 98.8% and 97.7%; top 98.6% and 97.7% | sign-off coverage |
+| Mutants caught, all and control | 85%, 70% | slice 26 of 30 and 17 of 20; top 26 of 30 and 18 of 20 | sign-off mutants |
 | Scan chains shift | every chain | 20 chains at the top and 4 in each slice shift through, 37,492 cells | `make check-scan-shift` |
 | Control outputs known after reset | every output | 25 slice and 65 top control outputs known | `make check-four-state` |
 | Protocol models | pass | 7 configurations pass, 13 rule variants fail as expected | `make model` |
@@ -75,16 +79,21 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on the RTL, the slice flow through placement with the flow's own
 checks, equivalence of the placed slice against the RTL, early sign-off of
 both levels, the floorplan check with its bad case, and the own layout
-checks on their bad cases.
+checks on their bad cases. The floorplan check fails on the placed slice's
+utilization (53.1% against 50% +/- 3), a miss listed in
+`tests/listed_misses/floorplan.txt` and `signoff/pending`. CI passes only
+while the check fails on exactly the listed items.
 
 `make signoff` builds both levels from the checkout to GDS, runs the
 sign-off command on the slice and then the top, in every mode at the slow,
 typical and fast corners, with `--record`, and then the project's own
 checks: scan shift through every chain, the four-state reset simulation,
 flat timing of every mode at both corners, clock insertion and skew,
-utilization, supply current density and static drop. It takes about two and
-a half hours on 15 cores. `make layout` builds both levels, and `make model`
-runs the protocol models (outside CI).
+utilization, supply current density and static drop. The layouts take
+about fifteen minutes on 15 cores and the slice's sign-off run about half
+an hour; the top's run takes several hours, most of it in its timing
+audit. `make layout` builds both levels, and `make model` runs the
+protocol models (outside CI).
 
 The project needs the sign-off command `signoff`, which judges every level,
 OpenROAD, KLayout, Verilator and the IHP SG13G2 kit in `$PDK_ROOT`. The
