@@ -6,6 +6,11 @@
 include = ["signoff/sgdma_top.limits.toml", "signoff/sgdma_top.coverage.toml"]
 design  = "design.json"
 
+# The top holds four slices, 19 SRAMs and 26,000 cells of its own: its timing
+# audit runs one mode at a time and takes over an hour a mode, so every tool
+# gets four times its usual time.
+patience = 4
+
 [files]
 synth = "build/sgdma_top/synth.v"
 def   = "build/sgdma_top/final.def"
