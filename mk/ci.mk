@@ -58,7 +58,7 @@ check-floorplan-test:
 # Own layout checks on their bad cases, which need no layout of the design
 # ------------------------------------------------------------------------------
 
-check-own-bad-cases: check-utilization-test check-supply-em-test check-supply-ir-test
+check-own-bad-cases: check-utilization-test check-supply-em-test check-supply-ir-test check-antenna-strict-test
 
 # ------------------------------------------------------------------------------
 # Everything at a landing

@@ -5,7 +5,8 @@
 
 .PHONY: check-own-layout check-flat-timing check-clock-spread check-utilization \
         check-supply-em check-supply-ir own-layout-tests check-flat-timing-test \
-        check-clock-spread-test check-utilization-test check-supply-em-test check-supply-ir-test
+        check-clock-spread-test check-utilization-test check-supply-em-test check-supply-ir-test \
+        check-antenna-strict check-antenna-strict-test
 
 # Routed levels are read from OWN_INPUTS, and each level's reports go to
 # OWN_OUTPUTS/LEVEL/own
@@ -222,7 +223,35 @@ endef
 $(eval $(call own_supply_check,supply-em,supply_em))
 $(eval $(call own_supply_check,supply-ir,supply_ir))
 
-check-own-layout: check-flat-timing check-clock-spread check-utilization check-supply-em check-supply-ir
+check-own-layout: check-flat-timing check-clock-spread check-utilization check-supply-em check-supply-ir \
+    check-antenna-strict
+
+# ------------------------------------------------------------------------------
+# Strict antenna rules on the top's merged GDS
+# ------------------------------------------------------------------------------
+
+# The slice's abstract carries no antenna figures, and the kit's deck counts
+# a driver's diffusion that only a higher metal joins, so neither the
+# router's check nor the sign-off DRC sees a gate at a slice's edge that is
+# unprotected while its lower metals are etched. A run-time copy of the
+# kit's deck judges each layer on the net as built up to it
+# (scripts/antenna/strict_deck.py). The top's GDS holds the four slices.
+OWN_ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+OWN_ANTENNA_THREADS  ?= 4
+
+# $(1) GDS, $(2) top cell, $(3) output folder and name stem. The deck takes a
+# relative report path from the GDS's folder, so both paths are made whole.
+own_antenna_run = python3 scripts/antenna/strict_deck.py $(OWN_ANTENNA_KIT_DECK) $(3)_deck.drc > /dev/null \
+    && { klayout -b -r $(3)_deck.drc -rd input=$$(realpath $(1)) -rd topcell=$(2) -rd report=$$(realpath -m $(3).lyrdb) \
+         -rd threads=$(OWN_ANTENNA_THREADS) -rd run_mode=deep > $(3).log 2>&1; \
+         python3 scripts/antenna/strict_report.py $(3).lyrdb $(3).log $(2) $(3).txt > /dev/null; }
+
+check-antenna-strict: $(OWN_INPUTS)/sgdma_top/final.gds scripts/antenna/strict_deck.py scripts/antenna/strict_report.py
+	@mkdir -p $(call own_dir,sgdma_top)
+	@stem=$(call own_dir,sgdma_top)/antenna_strict; rm -f $$stem.txt $$stem.lyrdb; \
+	  $(call own_antenna_run,$<,sgdma_top,$${stem}); status=$$?; \
+	  echo "sgdma_top:"; cat $$stem.txt 2>/dev/null || { echo "did not run, see $$stem.log"; status=1; }; \
+	  exit $$status
 
 # ------------------------------------------------------------------------------
 # Each check on its bad case
@@ -278,5 +307,11 @@ check-supply-ir-test:
 	@$(call own_supply_case,supply_ir,supply_ir_bad); \
 	  $(call own_expect,supply_ir_bad,$(OWN_TESTS)/supply_ir_bad.txt)
 
+check-antenna-strict-test: scripts/antenna/strict_deck.py scripts/antenna/strict_report.py
+	@mkdir -p $(OWN_TESTS)
+	@python3 $(OWN_CASES)/antenna_bad/make_gds.py $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(OWN_TESTS)/antenna_bad.gds > /dev/null \
+	  && $(call own_antenna_run,$(OWN_TESTS)/antenna_bad.gds,antenna_bad,$(OWN_TESTS)/antenna_bad); \
+	  $(call own_expect,antenna_bad,$(OWN_TESTS)/antenna_bad.txt)
+
 own-layout-tests: check-flat-timing-test check-clock-spread-test check-utilization-test \
-    check-supply-em-test check-supply-ir-test
+    check-supply-em-test check-supply-ir-test check-antenna-strict-test
