@@ -24,7 +24,7 @@ signoff-top: signoff-slice views $(TOP)/final.gds $(TOP)/synth.v
 
 # The project's own checks, which sign-off does not make
 OWN_CHECKS ?= check-scan-shift check-four-state check-flat-timing check-clock-spread \
-              check-utilization check-supply-em check-supply-ir
+              check-utilization check-supply-em check-supply-ir check-antenna-strict
 
 signoff-own: signoff-top
 	@mkdir -p $(SIGNOFF_STATUS)
