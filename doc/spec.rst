@@ -993,15 +993,15 @@ Rule  Rule                                                RTL
 ====  ==================================================  =====================
 P1    An end leaves the tag's walks running; only an      follows
       abort or the final context clear drops a walk
-P2    A dropped walk ends with one ``TAG_STATE``          follows; the bench
-      response with last set, and its write-back is       passes with the rule
-      dropped                                             broken
+P2    A dropped walk ends with one ``TAG_STATE``          follows; assertion
+      response with last set, and its write-back is       seen to fail on a
+      dropped                                             broken design
 P3    A port acknowledges an end or abort only after the  follows; assertion
       last response of its walk of that tag               seen to fail on a
                                                           broken design
-P4    A port acknowledges only after the top has taken    follows; the bench
-      every walk and retire it sent for the tag           passes with the rule
-                                                          broken
+P4    A port acknowledges only after the top has taken    follows; assertion
+      every walk and retire it sent for the tag           seen to fail on a
+                                                          broken design
 P5    Ending and aborting stay set until the last         follows; assertion
       outstanding command's acknowledge, which alone      seen to fail on a
       clears the context, writes the done log and         broken design
@@ -1021,9 +1021,9 @@ P10   The last resort applies while every frame or        follows section 5.2
 P11   The reorder limit counts the elements of every      follows section 4.5
       tag on the port, from each tag's oldest
       unfinished frame to its newest accepted one
-P12   A retire holds its tag busy from its grant to its   follows; the bench
-      write-back                                          passes with the rule
-                                                          broken
+P12   A retire holds its tag busy from its grant to its   follows; assertion
+      write-back                                          seen to fail on a
+                                                          broken design
 ====  ==================================================  =====================
 
 Frames carry no generation, so firmware must restart a tag only after the
@@ -1031,8 +1031,13 @@ link layer will send no more frames of the tag's previous I/O. Each
 finding's counterexample is a testbench case: P1, P2 and P3 in the
 end_abort run, P4, P7 and P12 in the tracker run, P5 in the registers run
 and P11 in the reorder run. At depth 8 the P7 case cannot show the
-deadlock that the model found at depth 2, and the P4 and P12 cases make
-their races likely rather than certain. Each of P2, P3, P4 and P12 is also
-broken in the RTL by a patch in ``tests/faults``, which the sign-off
-configuration ``signoff/sgdma_slice_faults.toml`` plants one at a time. The
-end_abort run fails on P3; every run passes with P2, P4 or P12 broken.
+deadlock that the model found at depth 2. The P4 case holds the element
+reads so that a retire meets the acknowledge of its tag at the top. The P2
+and P12 cases repeat their race while moving the abort or the second
+slice's walk by one cycle a round, so that some rounds meet it. Each of P2,
+P3, P4 and P12 is also broken in the RTL by a patch in ``tests/faults``,
+which the sign-off configuration ``signoff/sgdma_slice_faults.toml`` plants
+one at a time. The end_abort run fails on P2 and P3 and the tracker run on
+P4 and P12, each on an assertion of the RTL. Those assertions are absent
+from gate-level simulation, and none of the four faults changes what is
+seen at the top's ports.

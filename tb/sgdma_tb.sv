@@ -1457,6 +1457,110 @@ module sgdma_tb;
                 close_phase(tags, 20000, "retire and refill after restarts");
             end
         end
+
+        run_retire_races();
+    endtask
+
+    // =========================================================================
+    // Retires against an acknowledge and against a walk of their tag
+    // =========================================================================
+
+    task automatic run_retire_races();
+        sgdma_scatter_list list;
+        sgdma_frame        walkers[3];
+        sgdma_frame        frame;
+        int                walker_ports[3];
+        int                tags[$];
+        int                tag;
+        int                shift;
+
+        axi_full_rate();
+        links(0, 0, 100);
+
+        // Eight tags fill drive port 4 in order, so that tag 90 is the
+        // oldest entry and the first to be retired
+        for (int k = 0; k < REORDER_LIMIT; k++) begin
+            list = single_element_list(90 + k, 4, 1'b0, 4096, 0);
+            start_tag(list);
+            void'(send_frame(4, 90 + k, 0, 64));
+            wait_traffic(2000, "entries for the held retire");
+            if (k > 0) begin
+                tags.push_back(90 + k);
+            end
+        end
+        wait_written(2000, "entries for the held retire");
+        list = single_element_list(98, 4, 1'b0, 4096, 0);
+        start_tag(list);
+        tags.push_back(98);
+
+        // Forward walks of three other slices, one after another, fill the
+        // top's walk queue while element reads are held. The next walk of
+        // slice 2 then waits in the top's request register, and the retire
+        // of tag 90 that its miss starts waits in the slice, where it meets
+        // the end of tag 90. The second walker is aborted, so that its walk
+        // is dropped when its turn comes and the third walk takes the cycle
+        // after the retire leaves the slice. An acknowledge that left beside
+        // the retire would then reach the top ahead of it.
+        walker_ports = '{0, 2, 6};
+        for (int i = 0; i < 3; i++) begin
+            list = make_list(99 + i, walker_ports[i], 1'b0, equal_lengths(2, 64), 0, 0);
+            start_tag(list);
+            if (i != 1) begin
+                tags.push_back(99 + i);
+            end
+        end
+        axi_config.hold_ar = 1'b1;
+        for (int i = 0; i < 3; i++) begin
+            walkers[i] = send_frame(walker_ports[i], 99 + i, 72, 8);
+            wait_header(walkers[i]);
+            wait_cycles(20);
+        end
+        wait_cycles(20);
+        frame = send_frame(4, 98, 0, 64);
+        wait_header(frame);
+        wait_cycles(20);
+        end_tag(90);
+        abort_tag(100);
+        wait_cycles(40);
+        axi_config.hold_ar = 1'b0;
+        wait_dones(5000, "end against a held retire");
+        close_phase(tags, 10000, "end against a held retire");
+
+        // Nine tags in turn on drive port 2, so that each frame from the
+        // ninth on retires the entry of the tag that comes next. A frame of
+        // that tag on drive port 6 sends a walk of it from another slice,
+        // from four cycles ahead to eleven behind, so that one round has the
+        // walk reach the top just behind the retire.
+        tags.delete();
+        for (int k = 0; k < 9; k++) begin
+            list = single_element_list(102 + k, 2, 1'b0, 4096, 0);
+            start_tag(list);
+            tags.push_back(102 + k);
+        end
+        stop_poller();
+        for (int step = 0; step < 8 + 16; step++) begin
+            tag   = 102 + step % 9;
+            shift = step - 12;
+            if (step >= 8 && shift < 0) begin
+                void'(send_frame(6, 102 + (step + 1) % 9, 0, 8));
+                wait_cycles(-shift);
+            end
+            void'(send_frame(2, tag, 16 * (step / 9), 16));
+            if (step >= 8 && shift >= 0) begin
+                wait_cycles(shift);
+                void'(send_frame(6, 102 + (step + 1) % 9, 0, 8));
+            end
+            wait_traffic(2000, "retire against a walk from another slice");
+            wait_written(2000, "retire against a walk from another slice");
+            if (step % 8 == 7) begin
+                poll_logs();
+            end
+
+            // Each round starts on a clock edge, so that the shifts are exact
+            wait_cycles(8);
+        end
+        poller_on = 1'b1;
+        close_phase(tags, 10000, "retire against a walk from another slice");
     endtask
 
     // =========================================================================
@@ -1788,6 +1892,39 @@ module sgdma_tb;
         send_staged_frames(0, '{19});
         tags = '{18, 19};
         close_phase(tags, 20000, "walks after an outbound walk was given up");
+
+        // Abort as a forward walk takes its last element. The element read
+        // is held while the abort is written, and let go one cycle later in
+        // each round, so that a round near the middle has the abort accepted
+        // between the walk's last element and its write-back.
+        axi_full_rate();
+        links(0, 0, 100);
+        stop_poller();
+        for (int round = 3; round < 15; round++) begin
+            list = make_list(20, 3, 1'b0, equal_lengths(2, 64), 0, 0);
+            start_tag(list);
+            axi_config.hold_ar = 1'b1;
+            last_frame[3] = send_frame(3, 20, 72, 8);
+            wait_header(last_frame[3]);
+            wait_cycles(30);
+            @(posedge reg_clk);
+            fork
+                begin
+                    repeat (2) begin
+                        @(posedge reg_clk);
+                    end
+                    abort_tag(20);
+                end
+                begin
+                    wait_cycles(round);
+                    axi_config.hold_ar = 1'b0;
+                end
+            join
+            wait_dones(5000, "abort against a walk's last element");
+        end
+        poll_logs();
+        model.check_errors_seen("abort against a walk's last element");
+        poller_on = 1'b1;
     endtask
 
     // =========================================================================
@@ -3067,9 +3204,9 @@ module sgdma_tb;
             "inbound":     watchdog_cycles = 25000;
             "outbound":    watchdog_cycles = 25000;
             "reorder":     watchdog_cycles = 32000;
-            "tracker":     watchdog_cycles = 40000;
+            "tracker":     watchdog_cycles = 50000;
             "release":     watchdog_cycles = 20000;
-            "end_abort":   watchdog_cycles = 30000;
+            "end_abort":   watchdog_cycles = 40000;
             "errors":      watchdog_cycles = 20000;
             "reset_core":  watchdog_cycles = 20000;
             "reset_port":  watchdog_cycles = 20000;
