@@ -765,7 +765,7 @@ frozen netlist has 621,739 um2 of cells after scan and port buffers, so the
 core area is (621,739 + 385,067) / 0.5 = 2,013,612 um2. A 2:1 core of that
 area is 1,003.7 um wide and 2,007.2 um tall on the row and site grid. The
 core margins (4.8 um east and west, 7.56 um north and south) bring the die
-to 1,013.3 x 2,022.3 um, 2,049,164 um2. The floorplan script derives these
+to 1,013.3 x 2,022.3 um, 2,049,156 um2. The floorplan script derives these
 figures from each synthesis.
 
 9.3 Slice placement
@@ -847,7 +847,7 @@ there (run top-04). The spine is therefore derived from the top's area.
 * Die. 10 um margin, 840 um spine, a channel, a 1,013.3 um slice and 10 um
   margin make 1,893.1 um of width. Four slices of 2,022.3 um with three
   channels of 18.9 um, and the margins, make 8,161.0 um of height, so the
-  die is 15,449,710 um2.
+  die is 15,449,790 um2.
 
 Global routing of this floorplan (run top-06) finds no edge short of real
 tracks, with 8,980 tracks over the adjusted capacity in front of the host
@@ -898,9 +898,10 @@ figures.
 
 The RTL is frozen at the sign-off run recorded in ``runs/signoff.csv``.
 The frozen slice has 27,163 cells (6,675 flops, 520,269 um2), and the top
-has 25,903 cells of its own (10,792 flops, 680,694 um2). The slice's outline is 1,013.3 x 2,022.3 um (2,049,164 um2) and the
-top's 1,893.1 x 8,161.0 um (15,449,710 um2). A later change of the RTL
-needs a reason from a report, a review finding or a failing test.
+has 25,903 cells of its own (10,792 flops, 680,694 um2). The slice's
+outline is 1,013.28 x 2,022.30 um (2,049,156 um2) and the top's
+1,893.12 x 8,161.02 um (15,449,790 um2). A later change of the RTL needs a
+reason from a report, a review finding or a failing test.
 
 One change followed the freeze, for the failing bench case ``test=release``
 (review finding S15). The reorder tracker replaced an entry of another tag

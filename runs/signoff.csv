@@ -18,3 +18,22 @@ sgdma_slice,setup_slack_ns,0.267323
 sgdma_slice,synth_cells,27461
 sgdma_slice,timed_endpoints,60288
 sgdma_slice,wire_length_um,2.93751e+06
+sgdma_top,bench_header_latency_cycles,11
+sgdma_top,bench_inbound_rate_pct,99.2
+sgdma_top,bench_outbound_rate_pct,98.5
+sgdma_top,bench_workload_axi_rate_gbps,32.65
+sgdma_top,bench_workload_end_ns,41212
+sgdma_top,bench_workload_start_ns,16558
+sgdma_top,cell_area_um2,1.08439e+06
+sgdma_top,core_area_um2,1.5343e+07
+sgdma_top,die_area_um2,1.54498e+07
+sgdma_top,excepted_endpoints,11084
+sgdma_top,exceptions,28
+sgdma_top,hold_slack_ns,0.048813
+sgdma_top,max_delays_ns,27.407
+sgdma_top,period_ns,7.407
+sgdma_top,power_mw,132.229
+sgdma_top,setup_slack_ns,0.043378
+sgdma_top,synth_cells,27173
+sgdma_top,timed_endpoints,114846
+sgdma_top,wire_length_um,7.82244e+06

@@ -11,10 +11,18 @@ The sign-off command ran on the slice and then on the top, each a whole run
 in the modes ``func``, ``shift``, ``mbist`` and ``capture`` at the slow,
 typical and fast corners, with ``--record``. The design is the RTL after
 the tracker fix of review finding S15, laid out as runs slice-16 and
-top-09 from commit ba3ee7c, with the bench of that commit. The figures are
-in ``runs/signoff.csv``. The kit's extra DRC rules were left out at both
+top-09. Both levels were rebuilt from a clean checkout of commit a00a6e8,
+whose RTL, constraints, flow and bench are those of commit ba3ee7c, and
+gave the same layouts and figures. The figures are in
+``runs/signoff.csv``. The kit's extra DRC rules were left out at both
 levels, as a release of over 10,000 cells leaves them out; they ran once on
 the slice's first routed layout, for 51 minutes, and passed.
+
+Commit fb9b33f then added three bench cases for protocol rules P2, P4 and
+P12 (section 4). With that bench, on the same layouts, the slice's whole
+run passed again with the same figures, and the top's design, bench,
+coverage, mutants and gatesim checks passed (``--only``), with 98.8% of
+lines and 98.0% of branches covered and the same mutant counts.
 
 1 Slice
 =======
@@ -61,14 +69,29 @@ not state, so it is not part of the bench.
 2 Top
 =====
 
-The top's whole run (``signoff run signoff/sgdma_top.toml --record``) was
-started on run top-09 with the slice's passing run in place, and had not
-ended when this record was written. The sign-off command runs the top's
-tool sessions one or a few at a time, and its timing audit, which the
-clocks, sdc, constrained and exceptions checks share, ran for almost an
-hour on one mode without ending in the earlier run of top-08; the four
-modes together are expected to take several hours. These checks had passed at the time of
-writing:
+The top's whole run (``signoff run signoff/sgdma_top.toml --record -j 8``)
+on run top-09 took 3 hours 51 minutes and ended ``SIGNOFF FAIL``: 28
+checks passed, and drc and lvs failed without a result on the design.
+
+* One of the three DRC sessions was stopped by the system for lack of
+  memory (``klayout exited with -9``, at rule AFil.c), because the
+  project's own checks had been started beside the run. The other two
+  found nothing.
+* The LVS check began before the slice's own run had ended, so it found
+  no passing run of the slice to stand for the slice's inside
+  (``nothing shows that this macro is clean``). The other 12 items passed.
+
+Each of the two checks was then run alone on the same GDS, with the
+slice's passing run in place, in a folder of its own:
+
+==========================================  ==========================
+Run                                         Result
+==========================================  ==========================
+``--only drc -j 1 --out .../top_drc``       drc 3 of 3 items passed
+``--only lvs -j 4 --out .../top_lvs``       lvs 12 of 12 items passed
+==========================================  ==========================
+
+These checks passed in the whole run:
 
 ==============  ==========================================================
 Checks          Result
@@ -77,20 +100,20 @@ function        lock, design, bench (17 items), coverage (98.6% of lines,
                 97.7% of branches), mutants (26 of 30 and 18 of 20),
                 gatesim (24 runs)
 logic           size, structure, equiv, rtl, crossings (16 items)
-layout          placement, grid, antenna, power (5 items)
-decks           drc (main rules), lvs (12 items)
+layout          placement, macros (15 items), grid, routing, antenna,
+                power, ir (7.5 mV, 0.63%)
 timing          parasitics, electrical (37 items), slack (90 of 90 items in
-                every mode and corner), corners (18 items)
+                every mode and corner), corners (18 items), clocks (32
+                items), sdc (40 items), constrained (33 items), exceptions
+project         levels, goals
 ==============  ==========================================================
 
-Routing, macros, clocks, sdc, constrained, exceptions and record had not
-ended. The slack check's own reports are complete, and the table below
-comes from them.
-
-A run of only the ir and levels checks (``--only ir,levels``) on the same
-layout passed both: the static drop at the workload's power is 7.5 mV
-(0.63%), and the slice's whole run is recognised as passing on this GDS
-and RTL.
+The four timing audits, which the clocks, sdc, constrained and exceptions
+checks share, ran one mode at a time from 70 to 229 minutes into the run,
+33 to 49 minutes each. The run's power at the workload is 132.2 mW,
+its clock latency 4.709 ns and skew 0.219 ns, over 114,846 timed endpoints.
+Both whole-run misses stand in ``signoff/pending`` until one whole run of
+the top passes drc and lvs together.
 
 The table gives the worst setup and hold slack of each mode and corner in
 the slack check's reports (ns).
@@ -130,8 +153,8 @@ mode.
 3 Own checks
 ============
 
-The project's own checks ran on the same layouts. Their reports are in
-``build/<level>/own/``.
+The project's own checks ran on the same layouts, after the rebuild.
+Their reports are in ``build/<level>/own/``.
 
 ==========================  ======  =====================================================
 Check                       Result  Figures
@@ -151,6 +174,9 @@ supply EM                   pass    worst 0.58 (slice) and 0.59 (top) of the lim
                                     Metal1 rails
 supply IR at 1.25 times     pass    slice 0.42% and 0.42%, top 0.68% and 0.62%, both
                                     levels 1.10% and 1.04% (VDD, VSS)
+strict antenna, top GDS     pass    0 violations; the kit's antenna rules with no credit
+                                    for a diode that a partial net reaches only through
+                                    an upper layer (87 minutes on 4 threads)
 ==========================  ======  =====================================================
 
 The supply checks take the power of the workload's RTL simulation, renamed
@@ -169,8 +195,14 @@ rise was not analysed.
 
 These items are known and not closed. None fails a sign-off check.
 
-* Protocol rules P2, P3, P4 and P12 have assertions that have not been seen
-  to fail on a broken design, and P7's counterexample needs a tracker of
+* The bench catches each of protocol rules P2, P3, P4 and P12 when it is
+  broken in the RTL, but only on assertions inside the RTL, which are
+  absent from gate-level simulation. The configuration
+  ``signoff/sgdma_slice_faults.toml`` plants the four patches of
+  ``tests/faults`` one at a time: the end_abort run fails on P2 and P3, the
+  tracker run on P4 and P12. The P2 and P12 cases sweep their race over a
+  few cycles and meet it in a few rounds, and the bench does not report a
+  sweep that no longer meets it. P7's counterexample needs a tracker of
   depth 2 (``signoff/pending``).
 * By reading the RTL, not confirmed in simulation: the inbound mapper keeps
   presenting its lookup after its frame has been discarded, so the tracker
@@ -180,9 +212,10 @@ These items are known and not closed. None fails a sign-off check.
   abort's register write has completed, so a request that ends during that
   write is judged as not aborted. The end_abort phases that catch slice
   mutant 0 allow for it; other cases do not.
-* The slice's sign-off run gives 25.3 s for the bench's twelve runs
-  (figure ``rtl_simulation_s``), but on a fully loaded machine they took up
-  to 41 s of CPU, against the sign-off command's advice of 40 s together.
+* The slice's sign-off runs give 23.8 s to 26.3 s for the bench's twelve
+  runs (figure ``rtl_simulation_s``), but on a fully loaded machine they
+  have taken up to 41 s of CPU, against the sign-off command's advice of
+  40 s together.
 * The kit's extra DRC rules have run once, on the first routed slice; the
   top's spine has not been checked against them. Density is not checked.
 * Activity for the supply checks comes from the RTL dump of registers and
