@@ -28,3 +28,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# outline at 50% utilization, fixed at RTL freeze: 1,013.28 x 2,022.30 um
+[[goal]]
+figure = "die_area_um2"
+min = 2039000
+max = 2049200

@@ -69,3 +69,8 @@ min = 91.0
 [[goal]]
 figure = "bench_header_latency_cycles"
 max = 12
+
+# column of four slices beside the spine, fixed at RTL freeze: 1,893.12 x 8,161.02 um
+[[goal]]
+figure = "die_area_um2"
+max = 15450000
