@@ -6,7 +6,9 @@
 # 48 GiB:
 #   1. the slice to GDS, with its timing views and abstract
 #   2. the top to GDS
-#   3. the slice's sign-off run, with the own checks beside it, one at a time
+#   3. the slice's sign-off run, with the own checks beside it: the strict
+#      antenna check, the longest, in a lane of its own, the others one at a
+#      time in a second lane
 #   4. the top's sign-off run, alone, and only once the slice's has passed:
 #      the top's lvs and levels checks read the slice's report, and its DRC
 #      takes over 30 GiB
@@ -19,12 +21,15 @@
 SIGNOFF_FLAGS     ?= --record
 SIGNOFF_JOBS_SLICE ?= 6
 SIGNOFF_JOBS_TOP   ?= 8
+SIGNOFF_ANTENNA_THREADS ?= 8
 SIGNOFF_STATUS    := $(BUILD)/signoff-status
 SIGNOFF_STEPS     := $(SIGNOFF_STATUS)/steps.csv
 
 # The project's own checks, which sign-off does not make
 OWN_CHECKS ?= check-scan-shift check-four-state check-flat-timing check-clock-spread \
               check-utilization check-supply-em check-supply-ir check-antenna-strict
+OWN_CHECKS_LONG := $(filter check-antenna-strict,$(OWN_CHECKS))
+OWN_CHECKS_SHORT := $(filter-out $(OWN_CHECKS_LONG),$(OWN_CHECKS))
 
 # $(1) step, then the command; the step's output goes to its own log
 meter = python3 scripts/step_meter.py --csv $(SIGNOFF_STEPS) --name $(1) --log $(SIGNOFF_STATUS)/$(1).log --
@@ -47,7 +52,11 @@ signoff-layouts:
 # Step 3: the slice's run and the own checks side by side
 signoff-slice-own: signoff-layouts
 	@{ $(call signoff_level,sgdma_slice,$(SIGNOFF_JOBS_SLICE)); } & \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS_LONG); do \
+	    { $(call meter,$$check) $(MAKE) --no-print-directory $$check OWN_ANTENNA_THREADS=$(SIGNOFF_ANTENNA_THREADS); \
+	      echo $$? > $(SIGNOFF_STATUS)/$$check; } & \
+	done; \
+	for check in $(OWN_CHECKS_SHORT); do \
 	    $(call meter,$$check) $(MAKE) --no-print-directory $$check; \
 	    echo $$? > $(SIGNOFF_STATUS)/$$check; \
 	done; \
