@@ -8,7 +8,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := layout
 .DELETE_ON_ERROR:
-.PHONY: FORCE layout slice top ci early-defs equivalence views pictures clean-layout
+.PHONY: FORCE layout slice top ci early-defs equivalence views pictures clean-layout timing-correlation
 
 BUILD     ?= build
 FLOW      := flow
@@ -38,6 +38,15 @@ CELL_FAST    := fast_1p32V_m40C
 SRAM_SLOW    := slow_1p08V_125C
 SRAM_TYP     := typ_1p20V_25C
 SRAM_FAST    := fast_1p32V_m55C
+
+# Extraction rules at sign-off's RC corners: the kit's rules are nominal, and
+# sign-off reads the slow corner with capacitance times 1.12 and the fast one
+# times 0.88
+RULES_NOMINAL := $(PLATFORM_DIR)/rcx_patterns.rules
+RULES_MAX     := $(BUILD)/rules/rcx_max.rules
+RULES_MIN     := $(BUILD)/rules/rcx_min.rules
+RC_MAX_FACTOR := 1.12
+RC_MIN_FACTOR := 0.88
 
 SLICE_SRAMS  := RM_IHPSG13_2P_256x32_c2_bm_bist
 TOP_SRAMS    := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -94,9 +103,22 @@ endef
 # Environment of a layout stage: level, stage, input and outputs
 layout_env = LEVEL=$(1) THREADS=$(THREADS) FLOW_DIR=$(FLOW) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
     TECH_LEF=$(TECH_LEF) CELL_LEFS="$($(1).lefs)" LIBS_SLOW="$($(1).slow)" LIBS_FAST="$($(1).fast)" \
-    SDC=$($(1).sdc) REPORTS=$(BUILD)/$(1)/reports
+    SDC=$($(1).sdc) REPORTS=$(BUILD)/$(1)/reports \
+    RULES_NOMINAL=$(RULES_NOMINAL) RULES_MAX=$(RULES_MAX) RULES_MIN=$(RULES_MIN)
 
-COMMON_SCRIPTS = $(FLOW)/common.tcl $(FLOW)/checks.tcl $(FLOW)/$(1)/settings.tcl $(wildcard $(FLOW)/$(1)/procs.tcl) $(LAYOUT_HOOKS)
+COMMON_SCRIPTS = $(FLOW)/common.tcl $(FLOW)/cut_resistance.tcl $(FLOW)/checks.tcl $(FLOW)/$(1)/settings.tcl $(wildcard $(FLOW)/$(1)/procs.tcl) $(LAYOUT_HOOKS)
+
+# ------------------------------------------------------------------------------
+# Extraction rules by RC corner
+# ------------------------------------------------------------------------------
+
+$(RULES_MAX): scripts/corner_rules.py $(RULES_NOMINAL)
+	@mkdir -p $(@D)
+	python3 scripts/corner_rules.py $(RULES_NOMINAL) $(RC_MAX_FACTOR) $@
+
+$(RULES_MIN): scripts/corner_rules.py $(RULES_NOMINAL)
+	@mkdir -p $(@D)
+	python3 scripts/corner_rules.py $(RULES_NOMINAL) $(RC_MIN_FACTOR) $@
 
 # ------------------------------------------------------------------------------
 # Stage 1: synthesis
@@ -142,7 +164,7 @@ $(eval $(call layout_stage,sgdma_slice,5_place,$(FLOW)/place.tcl,$(SLICE)/4_pdn.
 $(eval $(call layout_stage,sgdma_slice,6_groute,$(FLOW)/global_route.tcl,$(SLICE)/5_place.odb,OUT_DEF=$(SLICE)/6_groute.def))
 
 $(eval $(call layout_stage,sgdma_slice,7_cts,$(FLOW)/cts.tcl,$(SLICE)/5_place.odb))
-$(eval $(call layout_stage,sgdma_slice,8_route,$(FLOW)/route.tcl,$(SLICE)/7_cts.odb))
+$(eval $(call layout_stage,sgdma_slice,8_route,$(FLOW)/route.tcl,$(SLICE)/7_cts.odb,,$(RULES_MAX) $(RULES_MIN)))
 
 $(eval $(call layout_stage,sgdma_top,2_floorplan,$(FLOW)/sgdma_top/floorplan.tcl,$(TOP)/1_synth.v))
 $(eval $(call layout_stage,sgdma_top,3_scan,$(FLOW)/scan_swap.tcl,$(TOP)/2_floorplan.odb))
@@ -150,7 +172,39 @@ $(eval $(call layout_stage,sgdma_top,4_pdn,$(FLOW)/sgdma_top/pdn.tcl,$(TOP)/3_sc
 $(eval $(call layout_stage,sgdma_top,5_place,$(FLOW)/place.tcl,$(TOP)/4_pdn.odb,OUT_DEF=$(TOP)/5_place.def OUT_NETLIST=$(TOP)/5_place.v,$(FLOW)/scan_stitch.tcl))
 $(eval $(call layout_stage,sgdma_top,6_groute,$(FLOW)/global_route.tcl,$(TOP)/5_place.odb,OUT_DEF=$(TOP)/6_groute.def))
 $(eval $(call layout_stage,sgdma_top,7_cts,$(FLOW)/cts.tcl,$(TOP)/5_place.odb))
-$(eval $(call layout_stage,sgdma_top,8_route,$(FLOW)/route.tcl,$(TOP)/7_cts.odb))
+$(eval $(call layout_stage,sgdma_top,8_route,$(FLOW)/route.tcl,$(TOP)/7_cts.odb,,$(RULES_MAX) $(RULES_MIN)))
+
+# ------------------------------------------------------------------------------
+# Final timing by mode and corner
+# ------------------------------------------------------------------------------
+
+# Each mode is timed at each corner in a session of its own, on the routed
+# stage's parasitics of that corner, as sign-off times it
+FINAL_MODES   := func shift mbist capture
+FINAL_CORNERS := slow typ fast
+
+# $(1) level, $(2) mode, $(3) corner
+define final_timing
+$(BUILD)/$(1)/reports/final_timing/$(2)_$(3).txt: $(BUILD)/$(1)/8_route.odb $(FLOW)/mode_timing.tcl constraints/$(1)_$(2).sdc $($(1).sdc)
+	@mkdir -p $$(@D)
+	$(call layout_env,$(1)) CORNER=$(3) LIBS_CORNER="$($(1).$(3))" MODE=$(2) IN_DB=$(BUILD)/$(1)/8_route.odb \
+	  SDCS="constraints/$(1)_$(2).sdc $($(1).sdc)" SPEF=$(BUILD)/$(1)/parasitics/8_route_$(3).spef REPORT=$$@ \
+	  $(LAYOUT) -log $(BUILD)/$(1)/logs/final_timing_$(2)_$(3).log $(FLOW)/mode_timing.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/$(1)/logs/final_timing_$(2)_$(3).log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),\
+  $(eval $(call final_timing,$(level),$(mode),$(corner))))))
+
+final_timing_reports = $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(BUILD)/$(1)/reports/final_timing/$(mode)_$(corner).txt))
+
+# The flow's final slack against the last sign-off run of each level
+timing-correlation: $(call final_timing_reports,sgdma_slice) $(call final_timing_reports,sgdma_top)
+	@for level in $(LEVELS); do \
+	    echo "$$level:"; \
+	    python3 scripts/timing_correlation.py $(BUILD)/$$level/reports/final_timing \
+	      $(BUILD)/signoff/$$level/report.json || exit 1; \
+	done
 
 # ------------------------------------------------------------------------------
 # Final layout: the files that sign-off reads
@@ -196,8 +250,8 @@ $(foreach level,$(LEVELS),$(eval $(call final_layout,$(level))))
 # One session per corner: with several corners loaded, every view would take
 # the slow corner's clock-to-output.
 define slice_view
-$(SLICE)/views/$(1).key: $(SLICE)/8_route.odb $(FLOW)/abstract.tcl $(call COMMON_SCRIPTS,sgdma_slice) $(SDC_SLICE) FORCE
-	$$(call write_key,$$@,$(SLICE)/8_route.odb $(FLOW)/abstract.tcl $(call COMMON_SCRIPTS,sgdma_slice) $(SDC_SLICE) $(sgdma_slice.$(1)),$(1))
+$(SLICE)/views/$(1).key: $(SLICE)/8_route.odb $(FLOW)/abstract.tcl $(call COMMON_SCRIPTS,sgdma_slice) $(SDC_SLICE) $(RULES_MAX) $(RULES_MIN) FORCE
+	$$(call write_key,$$@,$(SLICE)/8_route.odb $(FLOW)/abstract.tcl $(call COMMON_SCRIPTS,sgdma_slice) $(SDC_SLICE) $(sgdma_slice.$(1)) $(RULES_MAX) $(RULES_MIN),$(1))
 
 $(SLICE)/views/sgdma_slice_$(1).lib: $(SLICE)/views/$(1).key
 	$(call layout_env,sgdma_slice) CORNER=$(1) LIBS_CORNER="$(sgdma_slice.$(1))" IN_DB=$(SLICE)/8_route.odb \
@@ -247,8 +301,8 @@ runs/sgdma_top_routed.png: $(TOP)/final.def $(FLOW)/picture.tcl
 # Goals
 # ------------------------------------------------------------------------------
 
-slice: $(SLICE)/final.gds $(SLICE)/synth.v $(SLICE)/6_groute.odb $(SLICE)/pictures/placed.png $(SLICE)/pictures/congestion.png
-top: views $(TOP)/final.gds $(TOP)/synth.v $(TOP)/6_groute.odb $(TOP)/pictures/placed.png $(TOP)/pictures/congestion.png
+slice: $(SLICE)/final.gds $(call final_timing_reports,sgdma_slice) $(SLICE)/synth.v $(SLICE)/6_groute.odb $(SLICE)/pictures/placed.png $(SLICE)/pictures/congestion.png
+top: views $(TOP)/final.gds $(call final_timing_reports,sgdma_top) $(TOP)/synth.v $(TOP)/6_groute.odb $(TOP)/pictures/placed.png $(TOP)/pictures/congestion.png
 layout: slice top
 
 # CI: the slice through global placement. Each stage stops on an unconstrained

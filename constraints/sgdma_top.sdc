@@ -155,9 +155,11 @@ set_output_delay {*}$register_outside -min 0.0              $register_outputs
 # In scan the tester times these pins from the mean tck arrival over the
 # whole chip. The slices' registers, which this level sees only as views,
 # pull that mean 0.5 ns ahead of the register port's flops behind their
-# clock multiplexer, so the flow repairs their hold against it.
+# clock multiplexer, so the flow repairs the hold of their inputs and
+# outputs against it.
 if {$sdc_mode eq "flow" && $tree_built} {
-    set_input_delay {*}[at_mean_arrival register_tck] -min -0.5 -add_delay $register_inputs
+    set_input_delay  {*}[at_mean_arrival register_tck] -min -0.5 -add_delay $register_inputs
+    set_output_delay {*}[at_mean_arrival register_tck] -min -0.5 -add_delay $register_outputs
 }
 
 # ------------------------------------------------------------------------------
@@ -213,6 +215,21 @@ if {!$scan_clock && $stitched} {
     } else {
         set_false_path -hold -to [get_ports scan_out*]
     }
+}
+
+# A chain that changes clock tree passes a lockup latch on the tree it leaves.
+# In scan every tree runs on tck and the latch paths are timed as they
+# stand. Elsewhere a latch launches on one tree's functional clock into a
+# scan input on another tree, which no flip-flop samples with scan_en at 0,
+# so each keeps a bound of half a tck period and no hold check. The flow's
+# tck copies of the trees still time these paths.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {!$scan_clock && [llength $lockup_outputs]} {
+    set functional_trees [get_clocks [list $core_clock $register_clock]]
+    # Lockup latches into a functional tree, bounded
+    set_max_delay 20.0 -ignore_clock_latency -through $lockup_outputs -to $functional_trees
+    # Lockup latches into a functional tree, no hold check
+    set_false_path -hold -through $lockup_outputs -to $functional_trees
 }
 
 # ------------------------------------------------------------------------------

@@ -13,9 +13,12 @@ read_db $::env(IN_DB)
 set sdc_views 1
 set ::clock_tree_built 1
 read_constraints
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
+# Each view takes its own RC corner, as sign-off times the top
 set corner $::env(CORNER)
+set rules [dict get [list slow $::env(RULES_MAX) typ $::env(RULES_NOMINAL) fast $::env(RULES_MIN)] $corner]
+extract_parasitics -for_timing -ext_model_file $rules
+
 file mkdir $::env(VIEWS)
 write_timing_model -library_name sgdma_slice_$corner -cell_name sgdma_slice \
     $::env(VIEWS)/sgdma_slice_$corner.lib

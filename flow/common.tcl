@@ -32,6 +32,8 @@ if {[info exists ::env(CORNER)]} {
 # Procedures
 # ------------------------------------------------------------------------------
 
+source $::env(FLOW_DIR)/cut_resistance.tcl
+
 proc read_views {} {
     read_lef $::env(TECH_LEF)
     foreach lef $::env(CELL_LEFS) {
@@ -42,6 +44,7 @@ proc read_views {} {
 proc read_constraints {} {
     read_sdc $::env(SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
+    restore_cut_resistance
 }
 
 proc open_stage {database} {
@@ -193,6 +196,21 @@ proc claim_region_cells {} {
             }
         }
         puts "region [$region getName]: $claimed cells of the repairs joined"
+    }
+}
+
+# Routed wires at sign-off's RC corners: maximum capacitance at the slow
+# corner, minimum at the fast one, nominal at the typical one. Each is
+# extracted alone, and the session's two corners read their own.
+proc extract_corners {stage} {
+    set folder [file join [file dirname $::env(OUT_DB)] parasitics]
+    file mkdir $folder
+    foreach {corner rules} [list slow $::env(RULES_MAX) typ $::env(RULES_NOMINAL) fast $::env(RULES_MIN)] {
+        extract_parasitics -ext_model_file $rules
+        write_spef [file join $folder ${stage}_$corner.spef]
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner [file join $folder ${stage}_$corner.spef]
     }
 }
 

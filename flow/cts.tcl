@@ -42,7 +42,7 @@ detailed_placement
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 claim_region_cells

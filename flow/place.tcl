@@ -41,7 +41,7 @@ buffer_ports -inputs -outputs
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 claim_region_cells

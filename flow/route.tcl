@@ -11,7 +11,7 @@ read_checked_constraints
 tool_hooks route
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_extraction_rules_file $::env(RULES_MAX)
 
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -63,7 +63,7 @@ check_grid
 check_antennas -report_file $reports/8_route_antenna.rpt
 drt::check_drc -output_file $reports/8_route_drc_final.rpt
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_corners 8_route
 report_stage_timing 8_route
 report_clock_tree_figures 8_route
 report_cell_usage > $reports/8_route_cells.txt

@@ -20,9 +20,9 @@ handoff_dir = $(HANDOFF)/$(1)
 # The kit's extraction rules are nominal. Sign-off takes maximum and minimum
 # RC as the nominal capacitance times 1.12 and 0.88, with the resistance
 # unchanged, and the same is done here.
-HANDOFF_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
-handoff.rc.slow := 1.12
-handoff.rc.fast := 0.88
+HANDOFF_RULES   := $(RULES_NOMINAL)
+handoff.rc.slow := $(RC_MAX_FACTOR)
+handoff.rc.fast := $(RC_MIN_FACTOR)
 
 # ------------------------------------------------------------------------------
 # Views by level and corner

@@ -45,8 +45,8 @@ own_lefs := $(CELL_LEF) $(foreach m,$(SLICE_SRAMS) $(TOP_SRAMS),$(call SRAM_LEF,
 
 own.sgdma_slice.netlists := $(OWN_INPUTS)/sgdma_slice/final.v
 own.sgdma_top.netlists   := $(OWN_INPUTS)/sgdma_slice/final.v $(OWN_INPUTS)/sgdma_top/final.v
-own.sgdma_slice.blocks   :=
-own.sgdma_top.blocks     := sgdma_slice $(call own_dir,sgdma_slice)/sgdma_slice.spef
+own.sgdma_slice.blocks    =
+own.sgdma_top.blocks      = sgdma_slice $(call own_dir,sgdma_slice)/sgdma_slice_$(1).spef
 
 # The supply checks read the routed database, where the slice is a block
 # drawn with its own measured power
@@ -71,19 +71,28 @@ own_sdcs = constraints/$(1)_$(2).sdc constraints/$(1).sdc
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# One set of extraction rules serves every corner
+# Sign-off's RC corners: maximum capacitance at the slow corner, minimum at
+# the fast one, and nominal for the typical corner of the supply checks
+own_rules.nominal := $(RULES_NOMINAL)
+own_rules.slow    := $(RULES_MAX)
+own_rules.fast    := $(RULES_MIN)
+
+# $(1) level, $(2) nominal, slow or fast, $(3) file's suffix
 define own_parasitics
-$(call own_dir,$(1))/$(1).spef: $(OWN_INPUTS)/$(1)/8_route.odb scripts/write_spef.tcl
+$(call own_dir,$(1))/$(1)$(3).spef: $(OWN_INPUTS)/$(1)/8_route.odb scripts/write_spef.tcl $(FLOW)/cut_resistance.tcl $(own_rules.$(2))
 	@mkdir -p $$(@D)
-	DB=$$< RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$$@ \
-	  $(LAYOUT) -log $$(@D)/write_spef.log scripts/write_spef.tcl > /dev/null \
-	  || { tail -20 $$(@D)/write_spef.log; exit 1; }
+	DB=$$< RULES=$(own_rules.$(2)) SPEF=$$@ FLOW_DIR=$(FLOW) TECH_LEF=$(TECH_LEF) \
+	  $(LAYOUT) -log $$(@D)/write_spef$(3).log scripts/write_spef.tcl > /dev/null \
+	  || { tail -20 $$(@D)/write_spef$(3).log; exit 1; }
 endef
 
-$(foreach level,sgdma_slice sgdma_top,$(eval $(call own_parasitics,$(level))))
+$(foreach level,sgdma_slice sgdma_top,$(eval $(call own_parasitics,$(level),nominal,)))
+$(foreach level,sgdma_slice sgdma_top,$(eval $(call own_parasitics,$(level),slow,_slow)))
+$(foreach level,sgdma_slice sgdma_top,$(eval $(call own_parasitics,$(level),fast,_fast)))
 
-own_spefs = $(foreach level,$(1),$(call own_dir,$(level))/$(level).spef) \
-    $(if $(filter sgdma_top,$(1)),$(call own_dir,sgdma_slice)/sgdma_slice.spef)
+own_level_spefs = $(foreach level,$(1),$(foreach suffix,_slow _fast,$(call own_dir,$(level))/$(level)$(suffix).spef) \
+    $(call own_dir,$(level))/$(level).spef)
+own_spefs = $(call own_level_spefs,$(1)) $(if $(filter sgdma_top,$(1)),$(call own_level_spefs,sgdma_slice))
 
 # ------------------------------------------------------------------------------
 # Flat timing: every mode at the slow and fast corners, one session each
@@ -93,7 +102,7 @@ own_spefs = $(foreach level,$(1),$(call own_dir,$(level))/$(level).spef) \
 # constraints; the corner is named in the environment
 own_flat_session = MODE=$(2) REPORT=$(4) LIBS="$(3)" \
     TECH_LEF=$(TECH_LEF) CELL_LEFS="$(own_lefs)" NETLISTS="$(own.$(1).netlists)" TOP=$(1) \
-    SPEF=$(call own_dir,$(1))/$(1).spef BLOCK_SPEF="$(own.$(1).blocks)" \
+    SPEF=$(call own_dir,$(1))/$(1)_$$CORNER.spef BLOCK_SPEF="$(call own.$(1).blocks,$$CORNER)" \
     SDCS="$(call own_sdcs,$(1),$(2)) $(6)" \
     $(LAYOUT) -log $(5) scripts/flat_timing.tcl > /dev/null
 
@@ -130,7 +139,7 @@ check-flat-timing: $(call own_spefs,$(OWN_LEVELS)) $(foreach level,$(OWN_LEVELS)
 
 # $(1) level, $(2) report, $(3) log, $(4) further constraints
 own_spread_session = REPORT=$(2) LIBS="$(call own_libs,SLOW)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(own_lefs)" \
-    NETLISTS="$(own.$(1).netlists)" TOP=$(1) SPEF=$(call own_dir,$(1))/$(1).spef BLOCK_SPEF="$(own.$(1).blocks)" \
+    NETLISTS="$(own.$(1).netlists)" TOP=$(1) SPEF=$(call own_dir,$(1))/$(1)_slow.spef BLOCK_SPEF="$(call own.$(1).blocks,slow)" \
     SDCS="$(call own_sdcs,$(1),func) $(4)" SPREAD_CLOCKS="$(own.$(1).spread)" \
     INSERTION_LIMIT=$(OWN_INSERTION_LIMIT) SKEW_LIMIT=$(OWN_SKEW_LIMIT) \
     $(LAYOUT) -log $(3) scripts/clock_spread.tcl > /dev/null

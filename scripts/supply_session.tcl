@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] layout_session.tcl]
+source [file join [file dirname [info script]] .. flow cut_resistance.tcl]
 
 set supply_voltage [setting SUPPLY_VOLTAGE]
 set power_scale    [setting POWER_SCALE]
@@ -12,6 +13,9 @@ file mkdir $output_dir
 
 read_libraries
 open_level
+
+# The grid is solved with the technology LEF's sheet and cut resistance
+restore_resistance {cut routing}
 set block [ord::get_db_block]
 set unit  [$block getDbUnitsPerMicron]
 

@@ -162,6 +162,11 @@ reason = "every register is a 32-bit word at a word-aligned address"
 # Scan
 # ------------------------------------------------------------------------------
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, each open while the tree it leaves is low, so the next tree takes the bit half a tck period later"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -80,6 +80,7 @@ set place_routability 0.70
 set first_stages      {*stage\[0\]*}
 set setup_margin      0.0
 set hold_margin       0.10
+set max_wire_length   0
 
 # ------------------------------------------------------------------------------
 # Placement regions

@@ -63,6 +63,15 @@ set first_stages    {*stage\[0\]*}
 set setup_margin    0.0
 set hold_margin     0.10
 
+# The core, register and TAP trees share the four chains, so a chain that
+# changes tree passes a lockup latch, its reset tied off
+set lockup_latch    sg13g2_dllrq_1
+set lockup_tie      sg13g2_tiehi
+
+# A buf_1 of the reset's repair drove 1.7 mm of spine at 2.9 ns slew, which
+# the router's timer read as 0.5 ns: repair cuts longer wires before routing
+set max_wire_length 500
+
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
