@@ -42,3 +42,5 @@ top-07,sgdma_top,8_route,0.332,0.000,0.116,30569,0,950210,frozen RTL (25903 cell
 top-08,sgdma_top,8_route,0.240,0.000,0.137,32660,0,950210,top-07 with the register port inputs' hold repaired against the whole chip's mean tck arrival (see top_register_port_hold.rst); flat shift and capture hold +0.250/+0.028 ns; 0 router markers and 0 wiring faults; a second build gave the same DEF
 slice-16,sgdma_slice,8_route,0.340,0.000,0.114,5,0,684673,RTL with the tracker release fix (27105 cells); outline of the frozen netlist kept (core 1003.68 x 2007.18 um at 49.9%); 0 router markers and 0 wiring faults; placed WNS +0.334
 top-09,sgdma_top,8_route,0.214,0.000,0.103,26972,0,949156,views of slice-16 with the register port hold repair of top-08; 0 router markers and 0 wiring faults; placed WNS +0.806
+slice-17,sgdma_slice,8_route,0.193,0.000,0.101,0,0,684673,flow at sign-off's RC corners (setup repair at 1.12 times capacitance and hold at 0.88; slew kept 10% under its limit) with the technology LEF's cut resistance; sign-off slack +0.149/+0.101 ns and electrical pass (slack and electrical checks alone); 0 router markers and 0 wiring faults
+top-10,sgdma_top,8_route,0.159,0.000,0.132,18531,0,963922,views of slice-17 and the same flow; wires over 500 um split before routing; four own scan chains of 2698 cells with two lockup latches; sign-off slack +0.349/+0.083 ns and electrical pass (slack and electrical checks alone); 0 router markers and 0 wiring faults
