@@ -138,8 +138,9 @@ dpN_xfer_tag           in     8
 dpN_xfer_offset        in     32     first byte
 dpN_xfer_length        in     32     bytes, 1 or more
 dpN_xdone_valid        out    1      one-cycle completion pulse
-dpN_xdone_tag          out    8
-dpN_xdone_error        out    1      the request ended early
+dpN_xdone_tag          out    8      held until the next completion
+dpN_xdone_error        out    1      the request ended early, held until
+                                     the next completion, 0 after ``rst_n``
 =====================  =====  =====  ========================================
 
 **Inbound frames.** A frame has ``ceil(length/8)`` beats. Bytes beyond the
@@ -491,7 +492,8 @@ bytes                                bursts reach AW (the link layer must not
 walk against end of the same tag     the walk is served and its frame placed
 walk against abort of the same tag   the walk completes, its write-back and
                                      response are dropped, the waiting frame
-                                     gets ``TAG_STATE``
+                                     gets ``TAG_STATE``, logged before the
+                                     abort's done log entry
 register start against traffic on    traffic on a tag that is not valid gets
 the same tag                         ``TAG_STATE``, the start then takes effect
                                      for later frames
@@ -503,5 +505,7 @@ drained the port                     and its walk then gets ``TAG_STATE``
 abort against frames in flight       frames being written stop at the next
                                      burst, queued data is dropped, the
                                      request in progress ends with error
+ends or aborts of tags on different  each gets its done log entry, in any
+slices that complete together        order
 MBIST start against traffic          traffic stops at beat boundaries, see 7
 ===================================  =========================================

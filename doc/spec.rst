@@ -304,6 +304,15 @@ response. A walk is in flight from its request until the slice has taken its
 last response, also when its frame was discarded. Section 4 gives the rules
 for both.
 
+The two ports of a slice share ``el_req``. A walk goes ahead of a retire,
+and of two retires port 0 goes first. When both ports offer a walk in the
+same cycle, they take turns: port 0 wins the first such contest after
+``rst_n``, and each later contest goes to the port that lost the one
+before. A walk that meets no walk of the other port leaves the turn as it
+is. A port whose walk is refused asks again from its lookup, so two ports
+with frames waiting meet only when their lookups fall in the same cycle,
+for example when both take a header in one cycle on an idle slice.
+
 Every command gets exactly one acknowledgement, once the port has finished
 with the tag. For an end, every frame accepted for the tag has been written
 with its write responses back, and its transfer request in progress has
@@ -998,8 +1007,9 @@ P2    A dropped walk ends with one ``TAG_STATE``          follows; assertion
       response with last set, and its write-back is       seen to fail on a
       dropped                                             broken design
 P3    A port acknowledges an end or abort only after the  follows; assertion
-      last response of its walk of that tag               seen to fail on a
-                                                          broken design
+      last response of its walk of that tag               and port check seen
+                                                          to fail on a broken
+                                                          design
 P4    A port acknowledges only after the top has taken    follows; assertion
       every walk and retire it sent for the tag           seen to fail on a
                                                           broken design
@@ -1035,10 +1045,27 @@ and P11 in the reorder run. At depth 8 the P7 case cannot show the
 deadlock that the model found at depth 2. The P4 case holds the element
 reads so that a retire meets the acknowledge of its tag at the top. The P2
 and P12 cases repeat their race while moving the abort or the second
-slice's walk by one cycle a round, so that some rounds meet it. Each of P2,
-P3, P4 and P12 is also broken in the RTL by a patch in ``tests/faults``,
-which the sign-off configuration ``signoff/sgdma_slice_faults.toml`` plants
-one at a time. The end_abort run fails on P2 and P3 and the tracker run on
-P4 and P12, each on an assertion of the RTL. Those assertions are absent
-from gate-level simulation, and none of the four faults changes what is
-seen at the top's ports.
+slice's walk by one cycle a round, so that some rounds meet it. Each sweep
+counts the rounds that met the race from what the ports show, and the run
+fails when none did. The P2 sweep counts the first round whose walk is
+dropped (``TAG_STATE`` in the error log) after a round whose walk
+completed, because the write-back comes more than a cycle after the walk's
+last element. The P12 sweep counts the rounds whose two frame headers are
+four cycles apart, the distance at which the walk asks for the top's
+pipeline while the retire is in its access stage.
+
+Each of P2, P3, P4 and P12 is also broken in the RTL by a patch in
+``tests/faults``, which the sign-off configuration
+``signoff/sgdma_slice_faults.toml`` plants one at a time. The end_abort run
+fails on P2 and P3 and the tracker run on P4 and P12, each on an assertion
+of the RTL. P3 also shows at the ports: an abort acknowledged ahead of the
+walk that it drops writes the tag's done log entry before the walk's
+``TAG_STATE`` entry, and the end_abort run checks that order at every such
+done entry, so a netlist with the fault fails too. The other three faults
+change nothing at the ports. A dropped walk's write-back (P2) goes to a
+context that the abort's acknowledgement clears before anything reads it.
+A retire that reaches the top after its tag's acknowledgement (P4) is
+ignored, because the tag is then not valid or has a new generation. A walk
+from another slice that reads the context in a retire's access stage (P12)
+gets ``TAG_STATE`` either way. These three are caught only by the RTL's
+assertions, which gate-level simulation lacks.

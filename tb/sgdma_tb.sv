@@ -868,6 +868,38 @@ module sgdma_tb;
     // run unless the phase expects no entry for certain
     bit log_overflow_allowed = 1'b0;
 
+    // Tags whose abort drops a walk in flight. The walk's TAG_STATE entry is
+    // written before the tag's done entry, because the port acknowledges
+    // only after the walk's last response.
+    bit dropped_walk[TAGS] = '{default: 1'b0};
+
+    function automatic int tag_state_entries(int tag);
+        int count;
+        count = 0;
+        foreach (model.error_kinds[i]) begin
+            if (model.error_kinds[i].cause == CAUSE_TAG_STATE && model.error_kinds[i].tag == tag) begin
+                count += model.error_kinds[i].seen;
+            end
+        end
+        return count;
+    endfunction
+
+    task automatic check_dropped_walk(int tag);
+        bit [31:0] value;
+        for (int i = 0; i < 17; i++) begin
+            register_read(REG_ERR_LOG, value);
+            if (!value[31]) begin
+                break;
+            end
+            model.error_entry(value);
+        end
+        if (tag_state_entries(tag) == 0) begin
+            fail($sformatf("done entry of tag %0d came before the TAG_STATE entry of the walk its abort dropped",
+                           tag));
+        end
+        dropped_walk[tag] = 1'b0;
+    endtask
+
     // STATUS tells which logs hold entries, so an idle poll costs one read
     task automatic poll_logs();
         bit [31:0] status;
@@ -900,6 +932,9 @@ module sgdma_tb;
                 break;
             end
             model.done_entry(value);
+            if (value[8] && dropped_walk[value[7:0]]) begin
+                check_dropped_walk(value[7:0]);
+            end
         end
     endtask
 
@@ -1071,6 +1106,8 @@ module sgdma_tb;
             send_staged_frames(port, port_tags);
         end
         close_phase(tags, 60000, "inbound");
+
+        run_walk_turns();
     endtask
 
     // =========================================================================
@@ -1119,6 +1156,66 @@ module sgdma_tb;
             tags.push_back(tag);
         end
         close_phase(tags, 60000, "outbound");
+    endtask
+
+    // =========================================================================
+    // Walk turns between the two ports of one slice
+    // =========================================================================
+
+    // Both ports of slice 0 take a one-beat frame of a new tag in the same
+    // cycle, with the slice idle, so that both walks are asked for at once.
+    // The winner's frame reaches AW first, and the winners must alternate.
+    task automatic run_walk_turns();
+        sgdma_scatter_list list;
+        sgdma_frame        frames[2];
+        int                tags[$];
+        longint            first_write[2];
+        int                winner;
+        int                last_winner;
+        int                contests;
+        int                repeats;
+        bit [39:0]         address;
+
+        axi_full_rate();
+        links(0, 0, 100);
+        last_winner = -1;
+        contests    = 0;
+        repeats     = 0;
+        for (int round = 0; round < 6; round++) begin
+            for (int port = 0; port < 2; port++) begin
+                list = single_element_list(224 + 2 * round + port, port, 1'b0, 64, 0);
+                start_tag(list);
+                tags.push_back(list.tag);
+            end
+            wait_cycles(8);
+            for (int port = 0; port < 2; port++) begin
+                frames[port] = send_frame(port, 224 + 2 * round + port, 0, 8, 0);
+            end
+            wait_traffic(2000, "walk turns");
+            wait_written(2000, "walk turns");
+            for (int port = 0; port < 2; port++) begin
+                address           = model.tag_list[224 + 2 * round + port].element_address[0][39:0];
+                first_write[port] = aw_first_edge.exists(address) ? aw_first_edge[address] : 0;
+            end
+            if (frames[0].header_edge != frames[1].header_edge || first_write[0] == first_write[1]) begin
+                $display("%t walk turns round %0d: headers at %0d and %0d, first writes at %0d and %0d, no contest",
+                         $realtime, round, frames[0].header_edge, frames[1].header_edge, first_write[0], first_write[1]);
+                continue;
+            end
+            winner = (first_write[1] < first_write[0]) ? 1 : 0;
+            contests++;
+            if (winner == last_winner) begin
+                repeats++;
+            end
+            last_winner = winner;
+            $display("%t walk turns round %0d: port %0d first, writes at %0d and %0d",
+                     $realtime, round, winner, first_write[0], first_write[1]);
+        end
+        if (contests < 4 || repeats != 0) begin
+            fail($sformatf("walk turns: %0d of 6 rounds had both headers in one cycle, and %0d of them went to the winner of the round before",
+                           contests, repeats));
+        end
+        close_phase(tags, 10000, "walk turns");
     endtask
 
     // =========================================================================
@@ -1421,6 +1518,24 @@ module sgdma_tb;
         void'(send_frame(4, 162, 512, 512));
         close_phase(tags, 20000, "walk past the entries from a held element");
 
+        // Entries 0 to 2 of drive port 0 hold elements behind the walk
+        // position of one tag, entry 3 its current element, moved in order,
+        // and entries 4 to 7 elements behind the walk position of another tag.
+        // That tag's current element then needs room, which the entry moved
+        // in order must give up with a retire, and no error is logged.
+        tags = '{176, 177};
+        list = make_list(176, 0, 1'b0, equal_lengths(10, 256), 0, 0);
+        start_tag(list);
+        list = make_list(177, 0, 1'b0, equal_lengths(10, 256), 0, 0);
+        start_tag(list);
+        void'(send_frame(0, 176, 3 * 256, 8));
+        wait_traffic(5000, "current element moved in order");
+        wait_written(5000, "current element moved in order");
+        void'(send_frame(0, 177, 4 * 256, 64));
+        wait_traffic(5000, "current element moved in order");
+        wait_written(5000, "current element moved in order");
+        close_phase(tags, 10000, "current element moved in order");
+
         // Nine tags in turn on a port of eight entries, so that every frame
         // retires the entry of the tag that comes next and that tag's own
         // frame then refills it. Inbound on one port, outbound on another.
@@ -1465,14 +1580,28 @@ module sgdma_tb;
     // Retires against an acknowledge and against a walk of their tag
     // =========================================================================
 
+    // Header distance, from the retiring frame to the other slice's frame,
+    // that brings the walk to the top's issue stage in the cycle that the
+    // retire is in its access stage. The retire leaves after the eviction
+    // that the frame's miss starts, so the distance is measured on the RTL
+    // rather than taken from the latency table.
+    localparam longint RETIRE_RACE_LOW  = 4;
+    localparam longint RETIRE_RACE_HIGH = 4;
+
     task automatic run_retire_races();
         sgdma_scatter_list list;
         sgdma_frame        walkers[3];
         sgdma_frame        frame;
+        sgdma_frame        retiring;
+        sgdma_frame        walker;
         int                walker_ports[3];
         int                tags[$];
         int                tag;
         int                shift;
+        longint            distance;
+        bit                covered[longint];
+        int                races;
+        string             text;
 
         axi_full_rate();
         links(0, 0, 100);
@@ -1538,20 +1667,35 @@ module sgdma_tb;
             tags.push_back(102 + k);
         end
         stop_poller();
+        races = 0;
+        text  = "";
         for (int step = 0; step < 8 + 16; step++) begin
             tag   = 102 + step % 9;
             shift = step - 12;
             if (step >= 8 && shift < 0) begin
-                void'(send_frame(6, 102 + (step + 1) % 9, 0, 8));
+                walker = send_frame(6, 102 + (step + 1) % 9, 0, 8);
                 wait_cycles(-shift);
             end
-            void'(send_frame(2, tag, 16 * (step / 9), 16));
+            retiring = send_frame(2, tag, 16 * (step / 9), 16);
             if (step >= 8 && shift >= 0) begin
                 wait_cycles(shift);
-                void'(send_frame(6, 102 + (step + 1) % 9, 0, 8));
+                walker = send_frame(6, 102 + (step + 1) % 9, 0, 8);
             end
             wait_traffic(2000, "retire against a walk from another slice");
             wait_written(2000, "retire against a walk from another slice");
+
+            // The retire and the other slice's walk follow their headers by
+            // fixed numbers of cycles, so the header distance tells which
+            // round met the race
+            if (step >= 8) begin
+                distance = walker.header_edge - retiring.header_edge;
+                covered[distance] = 1'b1;
+                if (distance >= RETIRE_RACE_LOW && distance <= RETIRE_RACE_HIGH) begin
+                    races++;
+                end
+                $display("%t retire against a walk, round %0d: header distance %0d", $realtime, step - 8,
+                         distance);
+            end
             if (step % 8 == 7) begin
                 poll_logs();
             end
@@ -1561,6 +1705,15 @@ module sgdma_tb;
         end
         poller_on = 1'b1;
         close_phase(tags, 10000, "retire against a walk from another slice");
+        foreach (covered[value]) begin
+            text = {text, $sformatf(" %0d", value)};
+        end
+        $display("%t retire against a walk from another slice: header distances%s, %0d rounds met the race",
+                 $realtime, text, races);
+        if (races == 0) begin
+            fail($sformatf("retire against a walk from another slice: no round had the other slice's header %0d to %0d cycles behind the retiring frame's, so none met the race",
+                           RETIRE_RACE_LOW, RETIRE_RACE_HIGH));
+        end
     endtask
 
     // =========================================================================
@@ -1681,6 +1834,10 @@ module sgdma_tb;
         int unsigned       sent;
         int unsigned       completed;
         longint            start;
+        bit                dropped;
+        bit                dropped_before;
+        int                drops;
+        int                races;
 
         // End while the last frame streams in, and while its writes wait.
         // The done log is polled often, so that a write landing after its
@@ -1765,6 +1922,7 @@ module sgdma_tb;
         last_frame[3] = send_frame(3, 14, list.total_length - 60, 50);
         model.forget_errors(14);
         model.expect_error(CAUSE_TAG_STATE, 3, 14, 1'b1);
+        dropped_walk[14] = 1'b1;
         wait_header(last_frame[3]);
         wait_cycles(60);
         abort_tag(14);
@@ -1784,6 +1942,7 @@ module sgdma_tb;
         wait_header(last_frame[5]);
         wait_cycles(4);
         model.expect_error(CAUSE_TAG_STATE, 5, 9, 1'b1);
+        dropped_walk[9] = 1'b1;
         abort_tag(9);
         wait_dones(40000, "abort during a walk");
         poll_logs();
@@ -1872,6 +2031,7 @@ module sgdma_tb;
             end
         end
         model.expect_error(CAUSE_TAG_STATE, 1, 18, 1'b1);
+        dropped_walk[18] = 1'b1;
         abort_tag(18);
         wait_cycles(200);
         axi_config.hold_ar = 1'b0;
@@ -1900,6 +2060,9 @@ module sgdma_tb;
         axi_full_rate();
         links(0, 0, 100);
         stop_poller();
+        dropped_before = 1'b1;
+        drops          = 0;
+        races          = 0;
         for (int round = 3; round < 15; round++) begin
             list = make_list(20, 3, 1'b0, equal_lengths(2, 64), 0, 0);
             start_tag(list);
@@ -1921,9 +2084,30 @@ module sgdma_tb;
                 end
             join
             wait_dones(5000, "abort against a walk's last element");
+
+            // A dropped walk answers its frame with TAG_STATE. The write-back
+            // comes more than a cycle after the last element, so the first
+            // round whose walk is dropped, one cycle after a round whose walk
+            // completed, had the abort between the two.
+            poll_logs();
+            dropped = (tag_state_entries(20) != 0);
+            $display("%t abort against a walk's last element, round %0d: walk %s", $realtime, round,
+                     dropped ? "dropped" : "completed");
+            if (dropped && !dropped_before) begin
+                races++;
+            end
+            if (dropped) begin
+                drops++;
+            end
+            dropped_before = dropped;
         end
         poll_logs();
         model.check_errors_seen("abort against a walk's last element");
+        $display("%t abort against a walk's last element: %0d of 12 walks dropped, %0d rounds met the race",
+                 $realtime, drops, races);
+        if (races == 0) begin
+            fail("abort against a walk's last element: no round had its walk complete and the next one's dropped, so none met the race");
+        end
         poller_on = 1'b1;
     endtask
 
@@ -2077,6 +2261,17 @@ module sgdma_tb;
             void'(send_request(5, 27 + k, 0, list.total_length));
             tags.push_back(27 + k);
         end
+
+        // A short first element leaves the first slot before the element
+        // walk of the second lets its frame start, so the frame with the
+        // failing read is the oldest, in the second slot, with the next
+        // frame of its request in the first
+        list  = make_list(45, 5, 1'b1, '{64, 3072}, 0, 0);
+        block = (list.address_of(1024) & ~40'h3F);
+        model.memory.add_error(block, block | 40'h3F, 1'b0, 1'b1);
+        start_tag(list);
+        void'(send_request(5, 45, 0, list.total_length));
+        tags.push_back(45);
         close_phase(tags, 40000, "read errors behind the frame in progress");
         axi_random(80, 8);
         tx_ready_percent[5] = 90;
@@ -2135,6 +2330,21 @@ module sgdma_tb;
         rx_busy[4] = 1'b1;
         void'(send_frame(4, 15, 300, 1024));
         tags.push_back(15);
+
+        // The same on the second port of slice 1, where the frame is given up
+        // while its walk is in flight. The walk's response is dropped, so a
+        // request of the tag later finds no entry and gets TAG_STATE.
+        list = make_list(44, 3, 1'b0, random_lengths(2, 1000, 2000), 0, 50);
+        start_tag(list);
+        frame = model.make_frame(3, 44, 64, 64);
+        frame.beats       = 4;
+        frame.gap_percent = 0;
+        model.inbound_frame(frame);
+        rx_queue[3].push_back(frame);
+        rx_busy[3] = 1'b1;
+        wait_traffic(2000, "frame given up during its walk");
+        void'(send_request(3, 44, 0, 64));
+        tags.push_back(44);
         list = make_list(16, 5, 1'b1, random_lengths(2, 100, 500), 0, 50);
         start_tag(list);
         void'(send_request(5, 16, 0, 0));

@@ -76,6 +76,10 @@ module sgdma_tb_link_port (
     logic          previous_xdone;
     int            cycles_out_of_reset;
 
+    // Completion fields keep their values from one completion to the next
+    logic          xdone_known;
+    logic [8:0]    xdone_fields;
+
     function automatic void idle_outputs();
         rx_valid  = 1'b0;
         rx_last   = 1'b0;
@@ -184,6 +188,8 @@ module sgdma_tb_link_port (
         previous_xdone = 1'b0;
         second_deadline = 0;
         cycles_out_of_reset = 0;
+        xdone_known  = 1'b0;
+        xdone_fields = '0;
         idle_outputs();
         tx_ready    = 1'b0;
         xfer_valid  = 1'b0;
@@ -220,6 +226,7 @@ module sgdma_tb_link_port (
                 held_tx = 1'b0;
                 previous_xdone = 1'b0;
                 second_deadline = 0;
+                xdone_known = 1'b0;
             end else begin
                 cycles_out_of_reset++;
                 if (cycles_out_of_reset > 8
@@ -240,6 +247,15 @@ module sgdma_tb_link_port (
                 held_tx_payload = {tx_data, tx_last, tx_tag, tx_offset, tx_length, tx_error};
                 if (xdone_seen && previous_xdone) begin
                     fail($sformatf("drive port %0d completion pulse longer than one cycle", port));
+                end
+                if (xdone_seen) begin
+                    xdone_known  = 1'b1;
+                    xdone_fields = {sample_xdone_tag, sample_xdone_error};
+                end else if (xdone_known && {sample_xdone_tag, sample_xdone_error} !== xdone_fields) begin
+                    fail($sformatf("drive port %0d completion tag or error changed between completions", port));
+                    xdone_fields = {sample_xdone_tag, sample_xdone_error};
+                end else if (!xdone_known && cycles_out_of_reset > 1 && sample_xdone_error !== 1'b0) begin
+                    fail($sformatf("drive port %0d xdone_error not 0 before the first completion after reset", port));
                 end
                 previous_xdone = xdone_seen;
                 if (requests_open >= 2 && xfer_ready === 1'b1) begin
