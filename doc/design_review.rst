@@ -18,8 +18,11 @@ S5 are further cases, whose fixes changed the walk and tracker rules and
 added the capture timing run. S6 to S10 were found by the first placements
 and simulations of the full design, S11 to S14 by the first routed runs,
 their sign-off and the project's own checks. S15 was found by a bench case
-after the RTL freeze and S16 by the flat timing of the routed top. Every fix
-is now part of the Planet-SGDMA specification.
+after the RTL freeze and S16 by the flat timing of the routed top. S17 to
+S21 were found in closure, by the whole sign-off runs, by setting the
+flow's timing against sign-off's, and by reading the own checks' inputs
+and the scan chains' lengths. Every fix is now part of the Planet-SGDMA
+specification or of the flow.
 
 The table below gives each failing case, its severity, the fix, and the run
 that covers it. Runs named ``test=`` are testbench runs.
@@ -158,7 +161,30 @@ S15   A walk from a used-up current element     serious   No replacement in the 
 S16   The register port's input flops missed    serious   The flow repairs those inputs' hold       ``make check-flat-timing``
       hold in scan by 0.068 ns, flat, against             against the chip's mean ``tck`` arrival
       the chip's mean ``tck`` arrival, which              (run top-08).
-      the slices' registers set 0.5 ns earlier.
+      the slices' registers set 0.5 ns
+      earlier.
+S17   The top's whole sign-off lost its DRC,    serious   ``make signoff`` starts the top's run     ``make signoff``, steps in
+      killed for memory while the own checks              only once the slice's has passed, and     ``runs/make_signoff_steps.rst``
+      ran beside it, and its LVS, which began             runs the own checks beside the slice's
+      before the slice's run had passed.                  run, never beside the top's DRC.
+S18   The flow timed routed wires at nominal    serious   Every extraction takes the LEF's cut      ``make timing-correlation``,
+      capacitance at both corners and with a              resistance; repair and reports work at    runs slice-17 and top-10
+      tenth of the LEF's cut resistance: it               sign-off's RC corners, each corner and
+      read the top's worst path at +0.214 ns              mode alone; the slice's views take their
+      where sign-off read +0.043 ns, and the              corner's RC.
+      slice's views hid 0.15 ns of insertion.
+S19   The own supply checks solved the grid     minor     The supply checks take every layer's      ``make check-supply-em`` and
+      with the wire estimates' resistance,                sheet and cut resistance from the         ``make check-supply-ir``
+      ten times the LEF's on Metal1 and a                 technology LEF.
+      tenth of it on the cuts.
+S20   Repair left a ``sg13g2_buf_1`` driving    serious   Repair splits wires over 500 um at the    sign-off electrical, run
+      1.7 mm of the top's reset: sign-off read            top before routing.                       top-10
+      2.86 ns of slew against 2.51 ns, the
+      layout tool's timer 0.54 ns.
+S21   The top's own scan chains followed its    minor     Four chains of 2,698 cells over the       ``make check-scan-shift``,
+      clock trees (5,314, 5,313, 70 and 95                three trees, with a lockup latch where    sign-off shift and capture
+      cells), so the chip's shift time was                a chain changes tree.
+      twice the balanced one.
 ====  ========================================  ========  ========================================  ==============================
 
 The capture mode of S5 is timed in both levels' sign-off runs and flat by

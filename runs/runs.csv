@@ -44,3 +44,5 @@ slice-16,sgdma_slice,8_route,0.340,0.000,0.114,5,0,684673,RTL with the tracker r
 top-09,sgdma_top,8_route,0.214,0.000,0.103,26972,0,949156,views of slice-16 with the register port hold repair of top-08; 0 router markers and 0 wiring faults; placed WNS +0.806
 slice-17,sgdma_slice,8_route,0.193,0.000,0.101,0,0,684673,flow at sign-off's RC corners (setup repair at 1.12 times capacitance and hold at 0.88; slew kept 10% under its limit) with the technology LEF's cut resistance; sign-off slack +0.149/+0.101 ns and electrical pass (slack and electrical checks alone); 0 router markers and 0 wiring faults
 top-10,sgdma_top,8_route,0.159,0.000,0.132,18531,0,963922,views of slice-17 and the same flow; wires over 500 um split before routing; four own scan chains of 2698 cells with two lockup latches; sign-off slack +0.349/+0.083 ns and electrical pass (slack and electrical checks alone); 0 router markers and 0 wiring faults
+slice-18,sgdma_slice,8_route,0.222,0.000,0.106,0,0,678098,slice-17 with the reset-free registers' tie split by the design repair in place of the placer's buffer tree; placed at 52.8%; sign-off slack +0.269/+0.098 ns and electrical pass (slack and electrical checks alone); not kept (see top-11)
+top-11,sgdma_top,8_route,0.037,0.000,0.100,21906,0,960451,top-10 flow on slice-18's views; sign-off slack +0.198/+0.072 ns and electrical pass; flat skew 0.726 ns and flat shift hold -0.020 ns fail the own checks; not kept
