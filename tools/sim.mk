@@ -43,6 +43,16 @@ sim-rtl:
 	done; \
 	exit $$status
 
+# One run against another file list, such as a copy of the RTL in the build
+# folder. $(1) file list, $(2) work folder, $(3) plusargs, $(4) log
+BENCH_SIM = poppy sim -f $(1) --top $(BENCH_TOP) --seed $(BENCH_SEED) \
+    --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) \
+    --cache $(2)/cache $(3) +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) \
+    > $(4) 2>&1
+
+# Last line of a log that the bench printed, without the simulator's own lines
+BENCH_SIM_LAST = grep -v '^poppy: ' $(1) | tail -n 1
+
 # -----------------------------------------------------------------------------
 # Verilator, as the sign-off bench check runs it
 # -----------------------------------------------------------------------------
