@@ -1020,8 +1020,9 @@ P5    Ending and aborting stay set until the last         follows; assertion
 P6    The write-back of a forward walk is done no later   met by the pipeline's
       than its last response                              timing
 P7    A forward walk's response puts its tag's current    follows; assertion
-      element behind the walk position at once            seen to fail on a
-                                                          broken design
+      element behind the walk position at once            and port check seen
+                                                          to fail on a broken
+                                                          design
 P8    A finished current element stays in the tracker     follows section 5.2
       until it is retired at its end offset
 P9    A current element with out-of-order bytes is        follows section 5.2
@@ -1042,10 +1043,20 @@ link layer will send no more frames of the tag's previous I/O. Each
 finding's counterexample is a testbench case: P1, P2 and P3 in the
 end_abort run, P4, P7 and P12 in the tracker run, P5 in the registers run
 and P11 in the reorder run. At depth 8 the P7 case cannot show the
-deadlock that the model found at depth 2. The P4 case holds the element
-reads so that a retire meets the acknowledge of its tag at the top. The P2
-and P12 cases repeat their race while moving the abort or the second
-slice's walk by one cycle a round, so that some rounds meet it. Each sweep
+deadlock that the model found at depth 2, because a slice sends one walk at
+a time, and in the counterexample a second walk locks the other entry. The
+release phase of the tracker run shows the same rule at depth 8 with an
+entry that only the last resort can replace in place of the locked one. It
+fills a port with a used-up current element and seven such entries, and a
+walk of one response must then take the used-up entry. ``make model`` also
+runs the testbench's held_walk case, which does the same with one such
+entry, on a copy of the RTL in which slice 0 has a tracker depth of 2, once
+as written and once with ``tests/faults/rule_p7.patch`` planted in the
+copy. The faulty copy must fail on a ``REPLACED`` error within the reorder
+limit. The P4 case holds the element reads so that a retire meets the
+acknowledge of its tag at the top. The P2 and P12 cases repeat their race
+while moving the abort or the second slice's walk by one cycle a round,
+so that some rounds meet it. Each sweep
 counts the rounds that met the race from what the ports show, and the run
 fails when none did. The P2 sweep counts the first round whose walk is
 dropped (``TAG_STATE`` in the error log) after a round whose walk

@@ -1577,6 +1577,67 @@ module sgdma_tb;
     endtask
 
     // =========================================================================
+    // Walk from a finished current element on a full port
+    // =========================================================================
+
+    // Slice 0 must be built with the tracker depth that +tracker_depth gives
+    // (2 by default), which no sign-off run has, so make model builds such a
+    // copy. Every entry of drive port 0 is taken, by tag 180's used-up
+    // current element and by one element with a gap of each other tag, which
+    // only the last resort could replace. Tag 180's walk of one response must
+    // free the used-up entry before it asks for room, so no error is logged.
+    task automatic run_held_walk();
+        sgdma_scatter_list list;
+        int                tags[$];
+        int                depth;
+        longint            start;
+
+        depth = 2;
+        if ($value$plusargs("tracker_depth=%d", depth)) begin
+        end
+        axi_full_rate();
+        links(0, 0, 100);
+        poller_on = 1'b1;
+
+        list = make_list(180, 0, 1'b0, equal_lengths(2, 1024), 0, 0);
+        start_tag(list);
+        tags.push_back(180);
+        for (int k = 1; k < depth; k++) begin
+            list = single_element_list(180 + k, 0, 1'b0, 1024, 0);
+            start_tag(list);
+            tags.push_back(180 + k);
+        end
+
+        // Finished current element
+        void'(send_frame(0, 180, 0, 1024));
+        wait_traffic(5000, "finished current element");
+        wait_written(5000, "finished current element");
+
+        // Entries with a gap
+        for (int k = 1; k < depth; k++) begin
+            void'(send_frame(0, 180 + k, 512, 512));
+        end
+        wait_traffic(5000, "entries with a gap");
+        wait_written(5000, "entries with a gap");
+
+        // Walk from the finished element with every entry taken
+        void'(send_frame(0, 180, 1024, 1024));
+        start = longint'(cycle);
+        wait_traffic(5000, "walk from a finished current element");
+        wait_written(5000, "walk from a finished current element");
+        poll_logs();
+        model.check_errors_seen("walk from a finished current element");
+        $display("%t walk from a finished current element: frame placed %0d cycles after it was queued",
+                 $realtime, longint'(cycle) - start);
+
+        // Lower halves
+        for (int k = 1; k < depth; k++) begin
+            void'(send_frame(0, 180 + k, 0, 512));
+        end
+        close_phase(tags, 10000, "walk from a finished current element");
+    endtask
+
+    // =========================================================================
     // Retires against an acknowledge and against a walk of their tag
     // =========================================================================
 
@@ -3415,6 +3476,7 @@ module sgdma_tb;
             "outbound":    watchdog_cycles = 25000;
             "reorder":     watchdog_cycles = 32000;
             "tracker":     watchdog_cycles = 50000;
+            "held_walk":   watchdog_cycles = 5000;
             "release":     watchdog_cycles = 20000;
             "end_abort":   watchdog_cycles = 40000;
             "errors":      watchdog_cycles = 20000;
@@ -3436,6 +3498,7 @@ module sgdma_tb;
                 run_release();
             end
             "release":     run_release();
+            "held_walk":   run_held_walk();
             "end_abort":   run_end_abort();
             "errors":      run_errors();
             "reset_core":  run_reset_core();
