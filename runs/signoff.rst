@@ -24,6 +24,12 @@ run passed again with the same figures, and the top's design, bench,
 coverage, mutants and gatesim checks passed (``--only``), with 98.8% of
 lines and 98.0% of branches covered and the same mutant counts.
 
+A later ``make signoff`` from a clean checkout of commit cd5a86b rebuilt
+the same layouts and ran both levels in the fixed order, with the own
+checks beside the slice's run: the slice passed again, and the top's run
+passed every check that judges the design, drc and lvs among them
+(``make_signoff_steps.rst``).
+
 1 Slice
 =======
 
