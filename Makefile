@@ -94,10 +94,12 @@ sgdma_slice.synth_libs := $(sgdma_slice.slow)
 
 # A stage depends on a key file that holds the sums of its inputs. The key is
 # rewritten only when a sum changes, so a new date alone rebuilds nothing.
+# Each make writes its own temporary copy, since make signoff's lanes check
+# the same keys at once
 define write_key
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new.$$$$ && \
+	if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 endef
 
 # Environment of a layout stage: level, stage, input and outputs
