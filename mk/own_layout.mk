@@ -57,7 +57,7 @@ own.sgdma_top.typ        := $(call own_libs,TYP) $(OWN_INPUTS)/sgdma_slice/views
 # 60 um. The top's rails enter at the taps of its sign-off configuration, each
 # as wide as a TopMetal2 strap.
 own.sgdma_slice.sources  := pins TopMetal1 60
-own.sgdma_top.sources    := points signoff/sgdma_top.toml 8
+own.sgdma_top.sources    := points signoff/sgdma_top.common.toml 8
 
 own.sgdma_slice.lower_ir :=
 own.sgdma_top.lower_ir   := $(call own_dir,sgdma_slice)/supply_ir.txt
