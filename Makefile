@@ -180,17 +180,35 @@ $(eval $(call layout_stage,sgdma_top,8_route,$(FLOW)/route.tcl,$(TOP)/7_cts.odb,
 # Final timing by mode and corner
 # ------------------------------------------------------------------------------
 
-# Each mode is timed at each corner in a session of its own, on the routed
-# stage's parasitics of that corner, as sign-off times it
+# Each mode is timed at each corner in a session of its own, on the final
+# layout's parasitics of that corner, as sign-off times it
 FINAL_MODES   := func shift mbist capture
 FINAL_CORNERS := slow typ fast
 
+# OpenROAD extracts the final layout, as sign-off does
+EXTRACTION    := openroad -threads $(THREADS) -no_splash -no_init -exit
+
+final_spefs = $(foreach corner,$(FINAL_CORNERS),$(BUILD)/$(1)/parasitics/final_$(corner).spef)
+
+# $(1) level
+define final_parasitics
+$(call final_spefs,$(1)) &: $(BUILD)/$(1)/final.def $(FLOW)/final_parasitics.tcl $(FLOW)/cut_resistance.tcl $(RULES_MAX) $(RULES_MIN)
+	@mkdir -p $(BUILD)/$(1)/parasitics
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$($(1).lefs)" DEF=$(BUILD)/$(1)/final.def FLOW_DIR=$(FLOW) \
+	  RULES_NOMINAL=$(RULES_NOMINAL) RULES_MAX=$(RULES_MAX) RULES_MIN=$(RULES_MIN) SPEF_STEM=$(BUILD)/$(1)/parasitics/final \
+	  $(EXTRACTION) -log $(BUILD)/$(1)/logs/final_parasitics.log $(FLOW)/final_parasitics.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/$(1)/logs/final_parasitics.log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call final_parasitics,$(level))))
+
 # $(1) level, $(2) mode, $(3) corner
 define final_timing
-$(BUILD)/$(1)/reports/final_timing/$(2)_$(3).txt: $(BUILD)/$(1)/8_route.odb $(FLOW)/mode_timing.tcl constraints/$(1)_$(2).sdc $($(1).sdc)
+$(BUILD)/$(1)/reports/final_timing/$(2)_$(3).txt: $(BUILD)/$(1)/8_route.odb $(BUILD)/$(1)/parasitics/final_$(3).spef \
+    $(FLOW)/mode_timing.tcl constraints/$(1)_$(2).sdc $($(1).sdc)
 	@mkdir -p $$(@D)
 	$(call layout_env,$(1)) CORNER=$(3) LIBS_CORNER="$($(1).$(3))" MODE=$(2) IN_DB=$(BUILD)/$(1)/8_route.odb \
-	  SDCS="constraints/$(1)_$(2).sdc $($(1).sdc)" SPEF=$(BUILD)/$(1)/parasitics/8_route_$(3).spef REPORT=$$@ \
+	  SDCS="constraints/$(1)_$(2).sdc $($(1).sdc)" SPEF=$(BUILD)/$(1)/parasitics/final_$(3).spef REPORT=$$@ \
 	  $(LAYOUT) -log $(BUILD)/$(1)/logs/final_timing_$(2)_$(3).log $(FLOW)/mode_timing.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/$(1)/logs/final_timing_$(2)_$(3).log; exit 1; }
 endef

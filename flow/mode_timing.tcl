@@ -6,12 +6,19 @@
 source $::env(FLOW_DIR)/common.tcl
 
 read_db $::env(IN_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+restore_cut_resistance
+
+# The port budgets take their reference register from the clock arrivals as
+# they stand when the SDC is read, so the parasitics go in first. Read after
+# it, they left the top's scan and TAP ports on other registers than
+# sign-off's, up to 100 ps apart. They are read again after the SDC, whose
+# output loads come later.
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 foreach sdc $::env(SDCS) {
     read_sdc $sdc
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-restore_cut_resistance
 read_spef $::env(SPEF)
 
 # Setup and hold over every path group, recovery and removal included

@@ -113,7 +113,8 @@ extraction gives each net a few percent more capacitance than sign-off's
 a delay cell (``sg13g2_dlygate4sd2_1``) that the wire-length repair used
 as a buffer, driving 92 fF in 0.785 ns. The flow errs on the safe side
 there, but it over-repairs, and its shift setup at the typical corner
-reads 118 ps better than sign-off's. This stays open.
+reads 118 ps better than sign-off's. The cause and the fix are in
+``flow_signoff_extraction.rst``.
 
 4 Before and after
 ==================
