@@ -1079,4 +1079,7 @@ A retire that reaches the top after its tag's acknowledgement (P4) is
 ignored, because the tag is then not valid or has a new generation. A walk
 from another slice that reads the context in a retire's access stage (P12)
 gets ``TAG_STATE`` either way. These three are caught only by the RTL's
-assertions, which gate-level simulation lacks.
+assertions, which gate-level simulation lacks. The P7 patch is planted the
+same way. At depth 8 it trips neither of the tracker's P7 assertions, and
+the tracker run fails at the ports in its release phase, on a ``REPLACED``
+entry within the reorder limit.

@@ -199,25 +199,24 @@ rise was not analysed.
 4 Open items and weaknesses
 ===========================
 
-These items are known and not closed. None fails a sign-off check.
+These items are known and not closed. None fails a sign-off check, and
+the discarded lookup fails an own case.
 
 * The bench catches each of protocol rules P2, P3, P4 and P12 when it is
-  broken in the RTL, but only on assertions inside the RTL, which are
-  absent from gate-level simulation. The configuration
+  broken in the RTL, P2, P4 and P12 only on assertions inside the RTL,
+  which are absent from gate-level simulation. The configuration
   ``signoff/sgdma_slice_faults.toml`` plants the four patches of
   ``tests/faults`` one at a time: the end_abort run fails on P2 and P3, the
   tracker run on P4 and P12. The P2 and P12 cases sweep their race over a
   few cycles and meet it in a few rounds, and the bench does not report a
-  sweep that no longer meets it. P7's counterexample needs a tracker of
-  depth 2 (``signoff/pending``).
-* By reading the RTL, not confirmed in simulation: the inbound mapper keeps
-  presenting its lookup after its frame has been discarded, so the tracker
-  can grant it and take the frame's bytes off an entry's count, and that
-  lookup's result could reach the mapper while it waits on the next frame.
-* The bench marks an aborted tag's open requests in its model only once the
-  abort's register write has completed, so a request that ends during that
-  write is judged as not aborted. The end_abort phases that catch slice
-  mutant 0 allow for it; other cases do not.
+  sweep that no longer meets it. Rule P7 broken fails the tracker run at
+  the ports (``bench_faults_and_discarded_lookup.rst``).
+* Confirmed in simulation (``make discarded-lookup``, listed in
+  ``signoff/pending``): the inbound mapper presents its lookup after its
+  frame has been discarded, the tracker grants it, and the walk's result,
+  computed for the next frame's offset, can reach the mapper while it waits
+  on the next frame. The slice then requests a host write of 0 bytes and
+  the top's AXI write channel stalls (``bench_faults_and_discarded_lookup.rst``).
 * The slice's sign-off runs give 23.8 s to 26.3 s for the bench's twelve
   runs (figure ``rtl_simulation_s``), but on a fully loaded machine they
   have taken up to 41 s of CPU, against the sign-off command's advice of
@@ -226,7 +225,5 @@ These items are known and not closed. None fails a sign-off check.
   top's spine has not been checked against them. Density is not checked.
 * Activity for the supply checks comes from the RTL dump of registers and
   ports only; the timer propagates it through the logic.
-* The top's own scan chains are unbalanced by clock domain (5,314, 5,313,
-  70 and 95 cells).
 * The top's post-tree global route stays over the adjusted capacity on many
   edges (all with free tracks); detailed routing closes with 0 markers.

@@ -632,9 +632,17 @@ module sgdma_tb;
         model.tag_ended(tag);
     endtask
 
+    // The model takes the abort from the cycle that the register host starts
+    // the write, because traffic that ends while the write crosses to the
+    // core may see the abort or not. Requests accepted meanwhile are marked
+    // again once the write has completed.
     task automatic abort_tag(int tag);
-        register_write(REG_COMMAND, command_word(tag, bound_port(tag), 1'b0, 1'b0, COMMAND_ABORT));
+        while (u_register_host.busy) begin
+            @(posedge reg_clk);
+        end
         model.tag_aborted(tag);
+        register_write(REG_COMMAND, command_word(tag, bound_port(tag), 1'b0, 1'b0, COMMAND_ABORT));
+        model.abort_requests(tag);
     endtask
 
     // =========================================================================
@@ -1638,6 +1646,50 @@ module sgdma_tb;
     endtask
 
     // =========================================================================
+    // Frame behind a discarded lookup
+    // =========================================================================
+
+    // Not a sign-off run. The frame at offset 64 spans the first two elements
+    // and carries last on its second beat, so it is discarded in the cycle
+    // that its mapper presents the lookup of the second element. The next
+    // frame of the tag, in the third element, follows at once and must be
+    // placed as if the discarded frame had never come.
+    task automatic run_discarded_lookup();
+        sgdma_scatter_list list;
+        sgdma_frame        frame;
+        sgdma_frame        next;
+        int                tags[$];
+
+        axi_full_rate();
+        links(0, 0, 100);
+        poller_on = 1'b1;
+
+        list = make_list(170, 0, 1'b0, '{100, 1024, 1024}, 0, 0);
+        start_tag(list);
+        tags.push_back(170);
+
+        // First element in the tracker, with bytes left
+        void'(send_frame(0, 170, 0, 64, 0));
+        wait_traffic(2000, "frame behind a discarded lookup");
+        wait_written(2000, "frame behind a discarded lookup");
+
+        // Discarded frame, then the next one
+        frame             = model.make_frame(0, 170, 64, 64);
+        frame.beats       = 2;
+        frame.gap_percent = 0;
+        model.inbound_frame(frame);
+        rx_queue[0].push_back(frame);
+        rx_busy[0] = 1'b1;
+        wait_last(frame);
+        next = send_frame(0, 170, 1124, 64, 0);
+        wait_traffic(2000, "frame behind a discarded lookup");
+        wait_written(1000, "frame behind a discarded lookup");
+        $display("%t frame behind a discarded lookup: last beat of the discarded frame at %0d, next header at %0d",
+                 $realtime, frame.last_edge, next.header_edge);
+        close_phase(tags, 1000, "frame behind a discarded lookup");
+    endtask
+
+    // =========================================================================
     // Retires against an acknowledge and against a walk of their tag
     // =========================================================================
 
@@ -2083,14 +2135,6 @@ module sgdma_tb;
         transfer  = send_request(1, 18, list.total_length - 60, 50);
         wait_accepted(transfer);
         wait_cycles(60);
-
-        // The request can complete before the abort's register access does
-        foreach (model.open_requests[1][i]) begin
-            if (model.open_requests[1][i].tag == 18) begin
-                model.open_requests[1][i].may_error = 1'b1;
-                model.open_requests[1][i].aborted   = 1'b1;
-            end
-        end
         model.expect_error(CAUSE_TAG_STATE, 1, 18, 1'b1);
         dropped_walk[18] = 1'b1;
         abort_tag(18);
@@ -3477,6 +3521,7 @@ module sgdma_tb;
             "reorder":     watchdog_cycles = 32000;
             "tracker":     watchdog_cycles = 50000;
             "held_walk":   watchdog_cycles = 5000;
+            "discarded_lookup": watchdog_cycles = 5000;
             "release":     watchdog_cycles = 20000;
             "end_abort":   watchdog_cycles = 40000;
             "errors":      watchdog_cycles = 20000;
@@ -3499,6 +3544,7 @@ module sgdma_tb;
             end
             "release":     run_release();
             "held_walk":   run_held_walk();
+            "discarded_lookup": run_discarded_lookup();
             "end_abort":   run_end_abort();
             "errors":      run_errors();
             "reset_core":  run_reset_core();

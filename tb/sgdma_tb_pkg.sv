@@ -645,6 +645,13 @@ package sgdma_tb_pkg;
                                                    | expect_required[tag_lines[tag][i]];
                 expect_required[tag_lines[tag][i]] = '0;
             end
+            abort_requests(tag);
+            expect_error(CAUSE_TAG_STATE, ANY_PORT, tag, 1'b0);
+            expect_error(CAUSE_OFFSET, ANY_PORT, tag, 1'b0);
+        endfunction
+
+        // Open requests of an aborted tag may end early, with error
+        function void abort_requests(int tag);
             for (int port = 0; port < PORTS; port++) begin
                 for (int i = 0; i < open_requests[port].size(); i++) begin
                     if (open_requests[port][i].tag == tag) begin
@@ -653,8 +660,6 @@ package sgdma_tb_pkg;
                     end
                 end
             end
-            expect_error(CAUSE_TAG_STATE, ANY_PORT, tag, 1'b0);
-            expect_error(CAUSE_OFFSET, ANY_PORT, tag, 1'b0);
         endfunction
 
         // Core reset ends every tag, and nothing in flight completes
