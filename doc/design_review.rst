@@ -21,7 +21,10 @@ their sign-off and the project's own checks. S15 was found by a bench case
 after the RTL freeze and S16 by the flat timing of the routed top. S17 to
 S21 were found in closure, by the whole sign-off runs, by setting the
 flow's timing against sign-off's, and by reading the own checks' inputs
-and the scan chains' lengths. Every fix is now part of the Planet-SGDMA
+and the scan chains' lengths. S22 and S23 were found by the release's
+clean rebuild, as failures of its make rules and own checks, S24 by
+reading the top's worst path stage by stage in both timers, and S25 by a
+bench case written for a weakness found by reading the RTL. Every fix is now part of the Planet-SGDMA
 specification or of the flow.
 
 The table below gives each failing case, its severity, the fix, and the run
@@ -185,6 +188,27 @@ S21   The top's own scan chains followed its    minor     Four chains of 2,698 c
       clock trees (5,314, 5,313, 70 and 95                three trees, with a lockup latch where    sign-off shift and capture
       cells), so the chip's shift time was                a chain changes tree.
       twice the balanced one.
+S22   ``make signoff``'s two lanes rewrote the  minor     Each make writes its stage keys through   ``make signoff`` from a clean
+      same stage key files at once, which                 a temporary file of its own.              checkout of the release
+      stopped the strict antenna check at its                                                       commit
+      start.
+S23   The top's own EM and IR checks stopped    minor     The checks read the taps from the top's   ``make check-supply-em`` and
+      on an empty list of supply taps, which              common sign-off settings.                 ``make check-supply-ir``
+      had moved to the top's common sign-off
+      settings when the deck choice was split
+      out.
+S24   The flow's final report read the top's    minor     The final reports take OpenROAD's         ``make timing-correlation``,
+      worst setup 190 ps under sign-off's: the            extraction of the final layout, as        runs slice-17 and top-10
+      layout tool extracts small nets about a             sign-off does, and read the parasitics
+      tenth higher, and the port budgets took             before the constraints.
+      their reference registers on wires
+      without parasitics.
+S25   The inbound mapper presents the lookup    serious   Open in release 1.0, whose RTL is         ``make discarded-lookup``
+      of a frame discarded in that cycle; its             frozen; listed in ``signoff/pending``.
+      walk's result, computed for the next
+      frame's offset, can be taken as that
+      frame's, and the AXI write channel then
+      stalls on a request of 0 bytes.
 ====  ========================================  ========  ========================================  ==============================
 
 The capture mode of S5 is timed in both levels' sign-off runs and flat by
