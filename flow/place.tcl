@@ -25,7 +25,25 @@ set routability {}
 if {[info exists place_routability]} {
     set routability [list -routability_driven -routability_target_rc_metric $place_routability]
 }
+
+# Tie nets stay out of the placer's repair, which buffers them like signals
+set tie_nets {}
+if {$ties_by_repair} {
+    foreach inst [instances_of sg13g2_tie*] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend tie_nets [get_nets [[$iterm getNet] getName]]
+            }
+        }
+    }
+    set_dont_touch $tie_nets
+}
+
 global_placement -timing_driven {*}$routability -density $place_density
+
+if {[llength $tie_nets] > 0} {
+    unset_dont_touch $tie_nets
+}
 
 # Chains follow the placement, so that shift wiring stays short. The chain
 # ports' exceptions matched no path before the stitching, and are read again.
@@ -42,8 +60,10 @@ buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+if {!$ties_by_repair} {
+    repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+    repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+}
 claim_region_cells
 detailed_placement
 

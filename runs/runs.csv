@@ -46,3 +46,5 @@ slice-17,sgdma_slice,8_route,0.193,0.000,0.101,0,0,684673,flow at sign-off's RC 
 top-10,sgdma_top,8_route,0.159,0.000,0.132,18531,0,963922,views of slice-17 and the same flow; wires over 500 um split before routing; four own scan chains of 2698 cells with two lockup latches; sign-off slack +0.349/+0.083 ns and electrical pass (slack and electrical checks alone); 0 router markers and 0 wiring faults
 slice-18,sgdma_slice,8_route,0.222,0.000,0.106,0,0,678098,slice-17 with the reset-free registers' tie split by the design repair in place of the placer's buffer tree; placed at 52.8%; sign-off slack +0.269/+0.098 ns and electrical pass (slack and electrical checks alone); not kept (see top-11)
 top-11,sgdma_top,8_route,0.037,0.000,0.100,21906,0,960451,top-10 flow on slice-18's views; sign-off slack +0.198/+0.072 ns and electrical pass; flat skew 0.726 ns and flat shift hold -0.020 ns fail the own checks; not kept
+top-12,sgdma_top,8_route,0.279,0.000,0.124,18531,0,,top-10 flow with the slices' clocks balanced against the top's registers on global-route estimates (7 buffers); flat skew 0.376 ns and flat shift hold +0.101 ns; sign-off not run
+top-13,sgdma_top,8_route,0.104,0.000,0.103,21906,0,,top-12 flow on slice-18's views (14 balance buffers); flat skew 0.418 ns and flat shift hold +0.099 ns; sign-off slack +0.379/+0.057 ns, electrical and clocks pass (those checks alone)

@@ -157,3 +157,16 @@ Skew, all registers         0.454 ns      0.726 ns
 Shift hold, fast            +0.033 ns     -0.020 ns
 Func setup, slow            +0.159 ns     +0.037 ns
 ==========================  ============  ============
+
+Kept with the top's clock balance
+=================================
+
+The top's tree now balances the slices' registers against its own after
+the tree is built, whatever the slices' views give (``top_clock_balance.rst``).
+On run slice-18's views the top (run top-13) passes the flat skew check at
+0.418 ns and flat shift hold at +0.099 ns, and sign-off's slack, electrical
+and clocks checks (+0.379 / +0.057 ns). The tie change is therefore in the
+flow since release 1.0, and the placed slice is at 52.8%, inside the
+floorplan check's window. Release 1.0 itself (run slice-17) stays at 53.1%.
+Neither slice-18 nor top-13 has had a whole sign-off run.
+

@@ -82,6 +82,12 @@ set setup_margin      0.0
 set hold_margin       0.10
 set max_wire_length   0
 
+# Ties are split by the design repair alone, at most eight loads each. Left
+# to the placer's repair, the tie of the 6,112 registers without reset
+# became a tree of 1,074 buffers, and a tie of its own for each load would
+# take 6,771 tie cells.
+set ties_by_repair    1
+
 # ------------------------------------------------------------------------------
 # Placement regions
 # ------------------------------------------------------------------------------

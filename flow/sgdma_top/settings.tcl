@@ -62,6 +62,7 @@ set scan_band       15.12
 set first_stages    {*stage\[0\]*}
 set setup_margin    0.0
 set hold_margin     0.10
+set ties_by_repair  0
 
 # The core, register and TAP trees share the four chains, so a chain that
 # changes tree passes a lockup latch, its reset tied off
@@ -82,6 +83,14 @@ set cts_root_buffer   sg13g2_buf_16
 set cts_cluster_size  8
 set cts_max_skew      0.10
 set cts_ndr           none
+
+# Balance of the slices' registers against the top's. Flat timing reads a
+# slice's registers 4% later than its view's insertion, because the late
+# derate of 5% applies to the slice's own tree there and not to the view.
+set core_tree_clock   core_clk
+set clock_pad_buffer  sg13g2_buf_8
+set balance_tolerance 0.02
+set slice_view_derate 1.05
 
 # Cells the repairs may not use: clock gates and the hold cell belong to
 # synthesis and scan, and the two-output flop to no one
