@@ -407,6 +407,18 @@ with the following rules:
   ignores it otherwise.
 * A RETIRE reads the context in the access stage and writes it in the check
   stage. No walk, retire or reread of its tag is granted in between.
+* The tracker of a port serves two clients, the inbound mapper and the
+  frame splitter, each with at most one lookup at a time. A frame presents
+  its lookup only while it is not discarded, and a granted lookup is waited
+  for until its retry, walk or result. The tracker keeps the tag, offset and
+  limit of each client's granted lookup to place the responses of its walk,
+  so these always belong to the lookup that sent the walk, and every result
+  goes to the lookup it was computed for.
+* A frame discarded, or a request aborted, while its lookup is outstanding
+  is given up. The tracker drops the later responses of its walk, if one
+  was sent, and the client makes no new lookup until no result of the old
+  one can arrive. The walk stays in flight for the slice until its last
+  response (section 3.3).
 
 4.3 Tracker entries
 -------------------
@@ -918,6 +930,15 @@ in the cycle in which a walk's first response freed its tag's used-up
 element, against section 4.2. It now replaces nothing in that cycle. The
 slice then has 27,105 cells (520,214 um2) and keeps the frozen outline, at
 49.9% utilization.
+
+A second change followed for the failing bench case
+``test=discarded_lookup`` (review finding S25). The inbound mapper presented
+the lookup of a frame discarded in that cycle and went idle, so the tracker
+could grant it and walk for a frame that the mapper no longer waited on,
+against section 4.2. The next frame's lookup then replaced the offset kept
+for that walk, and the walk's result was taken as that frame's. The mapper
+now presents no lookup for a discarded frame. Synthesis of the slice then
+gives 27,114 cells (520,694 um2).
 
 10 Power
 ========

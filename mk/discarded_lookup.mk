@@ -1,15 +1,18 @@
 # ==============================================================================
 # discarded_lookup.mk
-# Frame behind a discarded lookup, a listed miss
+# Frames behind a discarded lookup
 # ==============================================================================
 
-# The case is not a sign-off run. It fails on the frozen RTL and stands in
-# signoff/pending, so no other target depends on it.
+# The cases are not sign-off runs, because the bench already has its twelve.
+# The second one sends the next frame on another tag.
 
 LOOKUP_BUILD := build/bench_cases/discarded_lookup
 LOOKUP_ARGS  := +test=discarded_lookup
 
-.PHONY: discarded-lookup
+OTHER_TAG_BUILD := build/bench_cases/discarded_lookup_other_tag
+OTHER_TAG_ARGS  := +test=discarded_lookup_other_tag
+
+.PHONY: discarded-lookup discarded-lookup-other-tag
 discarded-lookup:
 	@mkdir -p $(LOOKUP_BUILD)
 	@$(call BENCH_SIM,$(BENCH_FILES),$(LOOKUP_BUILD),$(LOOKUP_ARGS),$(LOOKUP_BUILD)/run.log); \
@@ -17,3 +20,11 @@ discarded-lookup:
 	    grep -E 'discarded lookup|ERROR' $(LOOKUP_BUILD)/run.log | head -n 12; \
 	    [ "$$last" = "BENCH PASS" ] || { echo "discarded-lookup: failed (see $(LOOKUP_BUILD)/run.log)"; exit 1; }
 	@echo "discarded-lookup: passed"
+
+discarded-lookup-other-tag:
+	@mkdir -p $(OTHER_TAG_BUILD)
+	@$(call BENCH_SIM,$(BENCH_FILES),$(OTHER_TAG_BUILD),$(OTHER_TAG_ARGS),$(OTHER_TAG_BUILD)/run.log); \
+	    last="$$($(call BENCH_SIM_LAST,$(OTHER_TAG_BUILD)/run.log))"; \
+	    grep -E 'discarded lookup|ERROR' $(OTHER_TAG_BUILD)/run.log | head -n 12; \
+	    [ "$$last" = "BENCH PASS" ] || { echo "discarded-lookup-other-tag: failed (see $(OTHER_TAG_BUILD)/run.log)"; exit 1; }
+	@echo "discarded-lookup-other-tag: passed"

@@ -1653,8 +1653,9 @@ module sgdma_tb;
     // and carries last on its second beat, so it is discarded in the cycle
     // that its mapper presents the lookup of the second element. The next
     // frame of the tag, in the third element, follows at once and must be
-    // placed as if the discarded frame had never come.
-    task automatic run_discarded_lookup();
+    // placed as if the discarded frame had never come. With other_tag set the
+    // next frame is the first of tag 171 instead.
+    task automatic run_discarded_lookup(bit other_tag);
         sgdma_scatter_list list;
         sgdma_frame        frame;
         sgdma_frame        next;
@@ -1667,6 +1668,11 @@ module sgdma_tb;
         list = make_list(170, 0, 1'b0, '{100, 1024, 1024}, 0, 0);
         start_tag(list);
         tags.push_back(170);
+        if (other_tag) begin
+            list = single_element_list(171, 0, 1'b0, 1024, 0);
+            start_tag(list);
+            tags.push_back(171);
+        end
 
         // First element in the tracker, with bytes left
         void'(send_frame(0, 170, 0, 64, 0));
@@ -1681,7 +1687,11 @@ module sgdma_tb;
         rx_queue[0].push_back(frame);
         rx_busy[0] = 1'b1;
         wait_last(frame);
-        next = send_frame(0, 170, 1124, 64, 0);
+        if (other_tag) begin
+            next = send_frame(0, 171, 0, 64, 0);
+        end else begin
+            next = send_frame(0, 170, 1124, 64, 0);
+        end
         wait_traffic(2000, "frame behind a discarded lookup");
         wait_written(1000, "frame behind a discarded lookup");
         $display("%t frame behind a discarded lookup: last beat of the discarded frame at %0d, next header at %0d",
@@ -3522,6 +3532,7 @@ module sgdma_tb;
             "tracker":     watchdog_cycles = 50000;
             "held_walk":   watchdog_cycles = 5000;
             "discarded_lookup": watchdog_cycles = 5000;
+            "discarded_lookup_other_tag": watchdog_cycles = 5000;
             "release":     watchdog_cycles = 20000;
             "end_abort":   watchdog_cycles = 40000;
             "errors":      watchdog_cycles = 20000;
@@ -3544,7 +3555,8 @@ module sgdma_tb;
             end
             "release":     run_release();
             "held_walk":   run_held_walk();
-            "discarded_lookup": run_discarded_lookup();
+            "discarded_lookup": run_discarded_lookup(1'b0);
+            "discarded_lookup_other_tag": run_discarded_lookup(1'b1);
             "end_abort":   run_end_abort();
             "errors":      run_errors();
             "reset_core":  run_reset_core();

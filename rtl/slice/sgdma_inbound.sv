@@ -311,8 +311,10 @@ module sgdma_inbound (
     assign slow_start = (map_state == MAP_IDLE) && (|unmapped) && segment_space;
     assign slow_slot  = (&unmapped) ? older_slot : unmapped[1];
 
-    // Every lookup result needs room for one segment, so a lookup waits for it
-    assign lookup_valid  = fast_start || ((map_state == MAP_PRESENT) && segment_space);
+    // Every lookup result needs room for one segment, so a lookup waits for
+    // it. A discarded frame presents no lookup, because the mapper leaves it
+    // in that cycle and nothing would then wait for the lookup's outcome.
+    assign lookup_valid  = fast_start || ((map_state == MAP_PRESENT) && segment_space && !map_discarded);
     assign lookup_tag    = fast_start ? head_tag    : map_tag;
     assign lookup_offset = fast_start ? head_offset : map_offset;
     assign lookup_limit  = fast_start ? head_length : map_remaining;
@@ -679,5 +681,13 @@ module sgdma_inbound (
 
     assign command_busy = (|command_match) || (header && (head_tag == command_tag));
     assign host_idle    = (slot_outstanding[0] == 8'd0) && (slot_outstanding[1] == 8'd0);
+
+    // =========================================================================
+    // Protocol checks
+    // =========================================================================
+
+    // A result comes only to the mapper whose lookup is outstanding
+    result_to_lookup : assert property (@(posedge clk) disable iff (!rst_n)
+        result_valid |-> ((map_state == MAP_WAIT) || (map_state == MAP_WALK) || (map_state == MAP_DRAIN)));
 
 endmodule

@@ -755,4 +755,10 @@ module sgdma_reorder_tracker #(
     walk_releases_held : assert property (@(posedge clk)
         walk_moved |=> (locked == '0));
 
+    // A client with a walk in flight makes no lookup, which would reload its record
+    for (genvar c = 0; c < 2; c++) begin : g_record_check
+        lookup_keeps_record : assert property (@(posedge clk) disable iff (!rst_n)
+            lookup_grant[c] |-> !walk_record[c]);
+    end
+
 endmodule
