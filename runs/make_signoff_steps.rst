@@ -104,9 +104,11 @@ antenna check runs in a lane of its own on 8 threads beside the slice's
 run and the other own checks, so the top starts when the longer of the
 slice's run and that check ends.
 
-3 Not run
-=========
+3 Later runs
+============
 
-The layouts of the current flow (runs slice-17 and top-10) have not had a
-whole run; their figures so far are from sign-off's slack and electrical
-checks and the own checks (``flow_signoff_correlation.rst``).
+The layouts of the current flow at the release commit (runs slice-17 and
+top-10) had their whole run as the release's rebuild, which passed at both
+levels in 4 h 07 min with every own check (``release_1_0.rst``). The top's
+run took 2 h 57 min there, and the strict antenna check, now in its own
+lane on 8 threads, 66 minutes beside the slice's run.

@@ -42,9 +42,11 @@ top-07,sgdma_top,8_route,0.332,0.000,0.116,30569,0,950210,frozen RTL (25903 cell
 top-08,sgdma_top,8_route,0.240,0.000,0.137,32660,0,950210,top-07 with the register port inputs' hold repaired against the whole chip's mean tck arrival (see top_register_port_hold.rst); flat shift and capture hold +0.250/+0.028 ns; 0 router markers and 0 wiring faults; a second build gave the same DEF
 slice-16,sgdma_slice,8_route,0.340,0.000,0.114,5,0,684673,RTL with the tracker release fix (27105 cells); outline of the frozen netlist kept (core 1003.68 x 2007.18 um at 49.9%); 0 router markers and 0 wiring faults; placed WNS +0.334
 top-09,sgdma_top,8_route,0.214,0.000,0.103,26972,0,949156,views of slice-16 with the register port hold repair of top-08; 0 router markers and 0 wiring faults; placed WNS +0.806
-slice-17,sgdma_slice,8_route,0.193,0.000,0.101,0,0,684673,flow at sign-off's RC corners (setup repair at 1.12 times capacitance and hold at 0.88; slew kept 10% under its limit) with the technology LEF's cut resistance; sign-off slack +0.149/+0.101 ns and electrical pass (slack and electrical checks alone); 0 router markers and 0 wiring faults
-top-10,sgdma_top,8_route,0.159,0.000,0.132,18531,0,963922,views of slice-17 and the same flow; wires over 500 um split before routing; four own scan chains of 2698 cells with two lockup latches; sign-off slack +0.349/+0.083 ns and electrical pass (slack and electrical checks alone); 0 router markers and 0 wiring faults
+slice-17,sgdma_slice,8_route,0.193,0.000,0.101,0,0,684673,flow at sign-off's RC corners (setup repair at 1.12 times capacitance and hold at 0.88; slew kept 10% under its limit) with the technology LEF's cut resistance; sign-off slack +0.149/+0.101 ns and electrical pass (slack and electrical checks alone); 0 router markers and 0 wiring faults; whole run of release 1.0 passed (runs/release_1_0.rst)
+top-10,sgdma_top,8_route,0.159,0.000,0.132,18531,0,963922,views of slice-17 and the same flow; wires over 500 um split before routing; four own scan chains of 2698 cells with two lockup latches; sign-off slack +0.349/+0.083 ns and electrical pass (slack and electrical checks alone); 0 router markers and 0 wiring faults; whole run of release 1.0 passed (runs/release_1_0.rst)
 slice-18,sgdma_slice,8_route,0.222,0.000,0.106,0,0,678098,slice-17 with the reset-free registers' tie split by the design repair in place of the placer's buffer tree; placed at 52.8%; sign-off slack +0.269/+0.098 ns and electrical pass (slack and electrical checks alone); not kept (see top-11)
 top-11,sgdma_top,8_route,0.037,0.000,0.100,21906,0,960451,top-10 flow on slice-18's views; sign-off slack +0.198/+0.072 ns and electrical pass; flat skew 0.726 ns and flat shift hold -0.020 ns fail the own checks; not kept
 top-12,sgdma_top,8_route,0.279,0.000,0.124,18531,0,,top-10 flow with the slices' clocks balanced against the top's registers on global-route estimates (7 buffers); flat skew 0.376 ns and flat shift hold +0.101 ns; sign-off not run
-top-13,sgdma_top,8_route,0.104,0.000,0.103,21906,0,,top-12 flow on slice-18's views (14 balance buffers); flat skew 0.418 ns and flat shift hold +0.099 ns; sign-off slack +0.379/+0.057 ns, electrical and clocks pass (those checks alone)
+top-13,sgdma_top,8_route,0.104,0.000,0.103,21906,0,,top-12 flow on slice-18's views (14 balance buffers); flat skew 0.418 ns and flat shift hold +0.099 ns; sign-off slack +0.379/+0.057 ns; electrical and clocks pass (those checks alone)
+slice-19,sgdma_slice,8_route,0.229,0.000,0.103,0,0,,current flow with the inbound mapper fix (review S25) and the reset-free registers' tie left to the design repair; final report +0.268 ns setup; sign-off +0.269/+0.093 ns and electrical pass (slack and electrical checks alone); own flat; clock spread and utilization checks pass
+top-14,sgdma_top,8_route,0.200,0.000,0.130,21681,0,,current flow on slice-19's views with the slices' clocks balanced (9 buffers); final report +0.247 ns setup; sign-off +0.247/+0.071 ns and electrical pass (slack and electrical checks alone); flat skew 0.385 ns; flat func +0.200/+0.103 ns and shift hold +0.103 ns

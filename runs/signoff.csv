@@ -5,35 +5,35 @@ sgdma_slice,bench_outbound_rate_pct,98.5
 sgdma_slice,bench_workload_axi_rate_gbps,32.65
 sgdma_slice,bench_workload_end_ns,41212
 sgdma_slice,bench_workload_start_ns,16558
-sgdma_slice,cell_area_um2,721600
+sgdma_slice,cell_area_um2,722180
 sgdma_slice,core_area_um2,2.01457e+06
 sgdma_slice,die_area_um2,2.04916e+06
 sgdma_slice,excepted_endpoints,32
 sgdma_slice,exceptions,8
-sgdma_slice,hold_slack_ns,0.093749
+sgdma_slice,hold_slack_ns,0.101091
 sgdma_slice,max_delays_ns,20
 sgdma_slice,period_ns,7.407
-sgdma_slice,power_mw,24.6988
-sgdma_slice,setup_slack_ns,0.267323
+sgdma_slice,power_mw,24.7257
+sgdma_slice,setup_slack_ns,0.149038
 sgdma_slice,synth_cells,27461
 sgdma_slice,timed_endpoints,60288
-sgdma_slice,wire_length_um,2.93751e+06
+sgdma_slice,wire_length_um,2.93784e+06
 sgdma_top,bench_header_latency_cycles,11
 sgdma_top,bench_inbound_rate_pct,99.2
 sgdma_top,bench_outbound_rate_pct,98.5
 sgdma_top,bench_workload_axi_rate_gbps,32.65
 sgdma_top,bench_workload_end_ns,41212
 sgdma_top,bench_workload_start_ns,16558
-sgdma_top,cell_area_um2,1.08439e+06
+sgdma_top,cell_area_um2,1.10239e+06
 sgdma_top,core_area_um2,1.5343e+07
 sgdma_top,die_area_um2,1.54498e+07
-sgdma_top,excepted_endpoints,11084
-sgdma_top,exceptions,28
-sgdma_top,hold_slack_ns,0.048813
+sgdma_top,excepted_endpoints,11088
+sgdma_top,exceptions,30
+sgdma_top,hold_slack_ns,0.083338
 sgdma_top,max_delays_ns,27.407
 sgdma_top,period_ns,7.407
-sgdma_top,power_mw,132.229
-sgdma_top,setup_slack_ns,0.043378
+sgdma_top,power_mw,132.198
+sgdma_top,setup_slack_ns,0.348652
 sgdma_top,synth_cells,27173
-sgdma_top,timed_endpoints,114846
-sgdma_top,wire_length_um,7.82244e+06
+sgdma_top,timed_endpoints,114852
+sgdma_top,wire_length_um,7.81921e+06
