@@ -23,8 +23,9 @@ S21 were found in closure, by the whole sign-off runs, by setting the
 flow's timing against sign-off's, and by reading the own checks' inputs
 and the scan chains' lengths. S22 and S23 were found by the release's
 clean rebuild, as failures of its make rules and own checks, S24 by
-reading the top's worst path stage by stage in both timers, and S25 by a
-bench case written for a weakness found by reading the RTL. Every fix is now part of the Planet-SGDMA
+reading the top's worst path stage by stage in both timers, S25 by a
+bench case written for a weakness found by reading the RTL, and S26 by the
+top's flat checks on a new slice's views. Every fix is now part of the Planet-SGDMA
 specification or of the flow.
 
 The table below gives each failing case, its severity, the fix, and the run
@@ -203,12 +204,18 @@ S24   The flow's final report read the top's    minor     The final reports take
       tenth higher, and the port budgets took             before the constraints.
       their reference registers on wires
       without parasitics.
-S25   The inbound mapper presents the lookup    serious   Open in release 1.0, whose RTL is         ``make discarded-lookup``
-      of a frame discarded in that cycle; its             frozen; listed in ``signoff/pending``.
-      walk's result, computed for the next
-      frame's offset, can be taken as that
-      frame's, and the AXI write channel then
-      stalls on a request of 0 bytes.
+S25   The inbound mapper presents the lookup    serious   The mapper presents no lookup for a       ``make discarded-lookup``,
+      of a frame discarded in that cycle; its             discarded frame, and two assertions       ``make discarded-lookup-other-tag``
+      walk's result, computed for the next                check that no lookup reloads a walk
+      frame's offset, can be taken as that                record and that results reach only a
+      frame's, and the AXI write channel then             waiting mapper. Changed after the
+      stalls on a request of 0 bytes.                     freeze (section 9.7 of the
+                                                          specification), after release 1.0.
+S26   The top's tree matched its registers to  minor     After the tree, the slices' clocks are    ``make check-clock-spread``,
+      each slice view's latest register, so a             balanced against the top's registers on   runs top-12 and top-13
+      change of 30 ps in the views moved the              global-route estimates, at the middles
+      top's registers 0.4 ns and failed flat              of their arrival ranges.
+      skew and shift hold (run top-11).
 ====  ========================================  ========  ========================================  ==============================
 
 The capture mode of S5 is timed in both levels' sign-off runs and flat by

@@ -19,22 +19,22 @@ the SAS link layers on its east side. What is seen at the ports and
 registers is given in Planet-SGDMA interface, and the floorplan and budgets
 in Planet-SGDMA specification.
 
-The design is not signed off. One ``make signoff`` from a clean checkout
-of commit cd5a86b rebuilt runs slice-16 and top-09: the slice ended
-``SIGNOFF PASS``, and in the top's run every check that judges the design
-passed, DRC and LVS among them; it failed only on two stale rows of the
-open items, since removed. The current flow's layouts (runs slice-17 and
-top-10) differ in their wires, repair and the top's scan chains, and have
-passed only sign-off's slack and electrical checks and the own checks so
-far. Every figure below names the run or check that made it. "Own check"
-means one of the project's own checks that ``make signoff`` runs beside
-sign-off.
+Release 1.0 is commit 39616cf. One ``make signoff`` from a clean checkout
+of that commit rebuilt both levels as runs slice-17 and top-10, which this
+document calls the release 1.0 rebuild. The slice passed its whole
+sign-off record run (``SIGNOFF PASS``, 29 checks) and its release run
+(``SIGNOFF PASS``, 30 checks), and every own check passed at both levels.
+The top passed its whole sign-off record run in the same rebuild
+(``SIGNOFF PASS``, 30 checks), so both levels are signed off. The top's
+release run has not been run (section 7.3). Every figure below names the run
+or check that made it. "Own check" means one of the project's own checks
+that ``make signoff`` runs beside sign-off.
 
 1.1 Outlines and layers
 -----------------------
 
 The outlines below are read from the hand-off abstracts (section 6) of runs
-slice-16 and top-09. Both levels have their origin at the lower left corner.
+slice-17 and top-10. Both levels have their origin at the lower left corner.
 
 =============  ======================  ===============  =================  ==================
 Level          Outline (um)            Area (um2)       Signal routing     Supply grid
@@ -45,8 +45,8 @@ sgdma_top      1,893.12 x 8,161.02     15,449,790       Metal2 to          TopMe
 =============  ======================  ===============  =================  ==================
 
 No signal of the top is routed on TopMetal2, and no signal of the slice
-above Metal5, as the routing check of each sign-off run confirms. The top
-places its slices and SRAMs as the table below gives (run top-09). Slices 2
+above Metal5, as the routing check of sign-off confirms. The top places
+its slices and SRAMs as the table below gives (run top-10). Slices 2
 and 3 are mirrored so that every slice's host pins and clock pin face the
 spine centre. The channels between slices are 18.9 um.
 
@@ -66,9 +66,10 @@ Instance                            Drive ports     Origin (um)           Orient
 -------------
 
 All signal pins of the top lie on three edges, as the hand-off abstract of
-run top-09 gives them. The spans below are measured from the south edge for
-the west and east edges, and from the west edge for the south edge. Pins on Metal3 are 0.72 x 0.20 um, pins on Metal2
-0.20 x 0.72 um, at a pitch of 0.84 um or more.
+run top-10 gives them. The spans below are measured from the south edge for
+the west and east edges, and from the west edge for the south edge. Pins on
+Metal3 are 0.72 x 0.20 um, pins on Metal2 0.20 x 0.72 um, at a pitch of
+0.84 um or more.
 
 =====  ======  =====================  ===============================================
 Edge   Layer   Span (um)              Pins
@@ -93,8 +94,8 @@ The link layers should be placed in the same south-to-north order as their
 drive ports. The north edge has no pins.
 
 The slice's pins are all on Metal3, on its two long edges (hand-off
-abstract of run slice-16). The spans below are for a slice placed R0 and are mirrored about the slice's horizontal
-centre line in slices 2 and 3.
+abstract of run slice-17). The spans below are for a slice placed R0 and
+are mirrored about the slice's horizontal centre line in slices 2 and 3.
 
 =====  =====================  ===============================================
 Edge   Span (um)              Pins
@@ -133,7 +134,7 @@ VDD and VSS each enter the top at six TopMetal2 taps from the chip's core
 ring, three on each long edge, at the straps nearest one sixth, one half and
 five sixths of the die height. Each tap is a 20 x 16 um pin shape that
 starts at the die edge. The chip's core ring must connect to all twelve.
-Their centres in run top-09 are given below.
+Their centres in run top-10 are given below.
 
 ====  ==========================  ====================================
 Net   x (um)                      y of the centre (um)
@@ -142,11 +143,11 @@ VDD   10.00 and 1,883.12          1,337.56, 4,097.56 and 6,797.56
 VSS   10.00 and 1,883.12          1,367.56, 4,067.56 and 6,827.56
 ====  ==========================  ====================================
 
-Every IR and EM figure of section 4 takes these twelve points as the only
-sources. The top's abstract also shows as supply pins the ends of its other
-straps at the die edges, which no analysis used as a source. The supply
-pins and grids of both levels, as the hand-off abstracts of runs top-09 and
-slice-16 show them, are given below.
+Every IR and EM figure of the top in section 4 takes these twelve points
+as the only sources. The top's abstract also shows as supply pins the ends
+of its other straps at the die edges, which no analysis used as a source.
+The supply pins and grids of both levels, as the hand-off abstracts of
+runs top-10 and slice-17 show them, are given below.
 
 =============  ======  ==========================================================
 Level          Net     Supply pins and grid
@@ -207,66 +208,74 @@ variation, and the uncertainty must cover the jitter of the chip's sources.
 Inside the top, the trunk nets from the core root to each slice's ``clk``
 pin are routed at double width and double spacing. The top's tree is
 balanced against each slice's own insertion, which the slice's timing view
-gives. Sign-off held the trunk nets to the technology's spacing, not to
-their rule's, so their double spacing was not checked.
+gives. Sign-off's routing check holds nets with a non-default rule to the
+technology's spacing, not to their rule's, so the trunks' double spacing is
+not checked.
 
 2.2 Insertion delays
 --------------------
 
-The table gives the mean clock arrival at the port registers, measured from
-each clock pin in the slack and clocks checks of the sign-off runs at commit
-a00a6e8 (figures ``clock_arrival_*``, ns). The top's figures are from run
-top-09 and time each slice by its timing view, and the slice's from run
-slice-16, timed alone from its own ``clk`` pin.
+The hand-off timing views carry the insertion from each clock pin to the
+registers of its tree as clock tree path arcs. The table gives the earliest
+and the latest register at each corner, for a rising edge with no
+transition at the pin (ns). The top's figures are from its view of run
+top-10, which holds the functional mode and times each slice by the slice's
+view, and the slice's from its view of run slice-17, timed alone from its
+own ``clk`` pin. A transition of 0.1 ns at the pin adds 0.03 to 0.06 ns.
 
-=============  ==========  ==============  ===========  ===========  ===========
-Level          Clock       Modes           Slow         Typical      Fast
-=============  ==========  ==============  ===========  ===========  ===========
-sgdma_top      clk         func, mbist     3.546        2.276        1.555
-sgdma_top      reg_clk     func, mbist     0.789        0.496        0.332
-sgdma_top      tck         func, mbist     4.709        2.976        2.033
-sgdma_top      tck         shift, capture  4.705        3.039        2.096
-sgdma_slice    clk         every mode      1.869        1.191        0.800
-=============  ==========  ==============  ===========  ===========  ===========
+=============  ==========  ==============  ==============  ==============  ==============
+Level          Clock       Modes           Slow            Typical         Fast
+=============  ==========  ==============  ==============  ==============  ==============
+sgdma_top      clk         func, mbist     3.011 to 3.426  1.920 to 2.177  1.295 to 1.474
+sgdma_top      reg_clk     func, mbist     0.757 to 0.791  0.475 to 0.495  0.318 to 0.330
+sgdma_top      tck         func, mbist     3.956 to 4.091  2.530 to 2.614  1.752 to 1.805
+sgdma_slice    clk         every mode      1.617 to 1.853  1.035 to 1.179  0.701 to 0.793
+=============  ==========  ==============  ==============  ==============  ==============
 
-The same runs give the spread of arrival over the port registers at the
-slow corner. At the top it is 0.079 ns over 501 port registers on ``clk``,
-0.034 ns over 82 on ``reg_clk`` and 0.019 ns over 9 on ``tck`` in
-functional operation, and 0.129 ns over 598 on ``tck`` in scan. At the
-slice it is 0.127 ns over 1,895 port registers.
+The views do not cover ``shift`` and ``capture``, in which ``tck`` drives
+every tree through the clock multiplexers. The slice's sign-off record run
+of the release 1.0 rebuild gives the mean arrival at its 1,895 port
+registers, from which the slice's budgets count, as 1.850 ns slow,
+1.171 ns typical and 0.779 ns fast in every mode, with a spread of
+0.132 ns over those registers at the slow corner. The top's record run
+gives the mean arrival at its port registers in ``func`` as 3.343, 2.140
+and 1.456 ns for ``clk``, 0.798, 0.499 and 0.332 ns for ``reg_clk`` and
+4.118, 2.624 and 1.806 ns for ``tck`` (slow, typical, fast), and for
+``tck`` in ``shift`` as 4.183, 2.706 and 1.866 ns. Its worst port-register
+spread is 0.135 ns, on ``tck`` in ``shift`` at the slow corner.
 
 The specification limits the core clock's insertion to 5.1 ns and its skew
 across all slices to 0.6 ns, measured flat across the hierarchy at the slow
 corner in ``func`` with the 5% derate on late arrivals. The own check
-``make check-clock-spread`` gives the figures below (ns).
+``make check-clock-spread`` gives the figures below on run top-10 (ns). The
+latest register of ``clk`` is one of the top's own, and the earliest one of
+``u_slice3``.
 
 =========  ============  ========  ========  ========  ==========
 Clock      Registers     Min       Max       Skew      Result
 =========  ============  ========  ========  ========  ==========
-clk        37,327 (all)  3.269     3.572     0.302     pass
-clk        26,700        3.269     3.532     0.262     pass
+clk        37,327 (all)  3.179     3.632     0.454     pass
+clk        26,700        3.179     3.481     0.302     pass
            (slices)
-reg_clk    95            0.768     0.815     0.047     pass
+reg_clk    95            0.829     0.864     0.035     pass
 =========  ============  ========  ========  ========  ==========
 
 2.3 Balancing at the chip level
 -------------------------------
 
 Every port budget of the top counts from the mean clock arrival at the
-registers of the tree that times the port (section 2.2). The chip's clock
-tree must therefore deliver ``clk`` to the registers of the memory fabric
-and the link layers at the chip's arrival at the block's ``clk`` pin plus
-the block's mean port arrival at the same corner (3.546 ns slow, 2.276 ns
-typical, 1.555 ns fast). Any difference between the two comes out of the
-outside share of the port budget in section 2.4. The register host is
-balanced the same way against ``reg_clk`` (0.789 ns slow), and the chip's
-test controller against ``tck`` (4.709 ns slow, and 4.705 ns in scan, when
-every tree runs on ``tck``).
+registers of the tree that times the port. The chip's clock tree must
+therefore deliver ``clk`` to the registers of the memory fabric and the
+link layers at the chip's arrival at the block's ``clk`` pin plus the
+block's mean port arrival at the same corner. Any difference between the
+two comes out of the outside share of the port budget in section 2.4. The
+register host is balanced the same way against ``reg_clk``, and the chip's
+test controller against ``tck``, which in scan drives every tree.
 
 The hand-off timing views carry each clock pin's insertion as clock tree
-path arcs, and the hand-off constraints write every budget against one
-register clock pin near the mean arrival (section 6.3). Chip timing should
-use them rather than the figures above.
+path arcs (section 2.2), and the hand-off constraints write every budget
+against one register clock pin near the mean arrival (section 6.3). Chip
+timing should use them rather than the ranges above.
 
 2.4 Port budgets
 ----------------
@@ -317,11 +326,14 @@ Scan chain ends   ``scan_in``, ``scan_out``                   20.0 bound,       
 ================  ==========================================  ===================  ===================
 
 The own check ``make check-flat-timing`` times both levels flat across the
-hierarchy in every mode. On run top-09 it gives +0.214 ns of setup at the
-slow corner and +0.108 ns of hold at the fast corner in ``func``, and
-+0.028 ns of hold at the fast corner in ``shift`` and ``capture``, at the
-``rp_irq`` output, whose budget counts from the mean ``tck`` arrival over
-the whole block.
+hierarchy in every mode. On run top-10 it gives +0.159 ns of setup at the
+slow corner in ``func``, from ``u_context_manager.raw[0]`` into the context
+SRAM ``u_sram1``. The worst hold is at the ``m_axi_rdata[103]`` input,
++0.074 ns at the fast corner in ``func`` and +0.033 ns in ``shift`` and
+``capture``, where its budget counts from the mean ``tck`` arrival over the
+whole block. Sign-off's slack check, run alone on run top-10, gives
++0.349 ns of setup and +0.083 ns of hold over every mode and corner, and
+the slice's record run gives +0.149 ns and +0.101 ns.
 
 2.5 Neighbours at the ports
 ---------------------------
@@ -379,8 +391,8 @@ The chip must meet the following:
 
 * Assert all three resets at power-up. The own check
   ``make check-four-state`` found every control output of the top (65) and
-  of the slice (25) known after reset, on the final netlists of runs
-  top-09 and slice-16.
+  of the slice (25) known after reset, on the final netlists of the release
+  1.0 rebuild (runs top-10 and slice-17).
 * Reset the memory fabric port and the link layers with ``rst_n``. They
   must drop their transactions with the block.
 * Reset the register host with ``reg_rst_n``, or have it lower ``rp_req``
@@ -421,8 +433,10 @@ trst_n       The TAP returns to Test-Logic-Reset with IDCODE selected. The
 After ``rst_n`` or ``reg_rst_n`` ends, an access in the first cycle of its
 domain is served normally. Each reset alone in mid-traffic, and an access
 in the first cycle after it, is covered by the bench runs ``reset_core``
-and ``reset_port``, which passed on the RTL and on the synthesized and final
-netlists in the sign-off runs at commit a00a6e8.
+and ``reset_port``. Both passed on the RTL and on the slice's synthesized
+and final netlists in the slice's record and release runs of the release
+1.0 rebuild, and on the top's synthesized and final netlists in the top's
+record run.
 
 4 Power
 =======
@@ -435,25 +449,26 @@ with tags interleaved, the testbench's ``workload`` run, which also gives
 the activity. Two figures exist for its power, both at the typical corner
 (1.20 V, 25 C) only, as the table gives. The sign-off figure takes the
 activity of every pin from a run without cell delays, so glitch power is
-left out, and the top's figure counts each slice at the 24.7 mW of the
-slice's own run. The own supply checks take only the registers and ports
-from the workload's RTL simulation (about 7% of the slice's pins and 12% of
-the top's) and let the timer carry the activity through the logic, so their
-figure is an estimate.
+left out, and the top's figure counts each slice at the slice's own
+figure. The own supply checks take only the registers and ports from the
+workload's RTL simulation (9,604 of the slice's 137,118 pins, about 7%, and
+21,039 of the top's 183,278, about 11%) and let the timer carry the
+activity through the logic, so their figure is an estimate.
 
 ======================  ==============================  ==================================
 Level                   Sign-off power check            Own supply checks
-                        (runs slice-16 and top-09,      (``make check-supply-ir`` and
-                        commit a00a6e8)                 ``make check-supply-em``)
+                        (slice's record run,            (``make check-supply-ir`` and
+                        release 1.0 rebuild)            ``make check-supply-em``, release
+                                                        1.0 rebuild)
 ======================  ==============================  ==================================
-sgdma_slice, one        24.70 mW                        28.42 mW (28.40 to 28.42 over
+sgdma_slice, one        24.73 mW (run slice-17)         28.43 mW (28.41 to 28.43 over
                                                         the four instances)
-sgdma_top, whole        132.2 mW                        151.37 mW (top's own cells
-design                                                  37.72 mW, slices 113.65 mW)
+sgdma_top, whole        132.20 mW (run top-10)          151.43 mW (top's own cells
+                                                        37.75 mW, slices 113.68 mW)
 ======================  ==============================  ==================================
 
 The IR and EM limits apply at 1.25 times the workload's power, which the own
-checks scale to 189.2 mW for the whole design, about 158 mA per rail at
+checks scale to 189.3 mW for the whole design, about 158 mA per rail at
 1.2 V. Power at the slow and fast corners, in scan and in MBIST was not
 measured.
 
@@ -482,36 +497,40 @@ Both levels        2.0%                1.6%                19.2 mV
 
 The own checks measure static drop and current density on the extracted
 grid of each level at 1.25 times the power of section 4.1, at the typical
-corner. The top's check adds the slice's drop to its own to give the drop
-of both levels. The table gives the drop (own checks on runs slice-16 and
-top-09).
+corner, with every layer's resistance taken from the technology LEF. The
+slice's check feeds its grid every 60 um along its TopMetal1 straps, where
+the top's TopMetal2 straps land (891 points on VDD and 858 on VSS), and the
+top's check at its six taps per rail. The top's check adds the slice's drop
+to its own to give the drop of both levels. The table gives the drop (own
+checks of the release 1.0 rebuild, runs slice-17 and top-10).
 
 ==============  ======  ==============  ==============  ============  ======
 Level           Rail    At workload     At 1.25 times   At 1.25       Limit
                         (mV)            (mV)            times (%)     (%)
 ==============  ======  ==============  ==============  ============  ======
-sgdma_slice     VDD     4.017           5.021           0.418         1.0
-sgdma_slice     VSS     4.028           5.035           0.420         1.0
-sgdma_top       VDD     6.503           8.129           0.677         1.0
-sgdma_top       VSS     5.914           7.393           0.616         1.0
-Both levels     VDD                     13.150          1.096         2.0
-Both levels     VSS                     12.428          1.036         2.0
+sgdma_slice     VDD     1.676           2.095           0.175         1.0
+sgdma_slice     VSS     1.413           1.766           0.147         1.0
+sgdma_top       VDD     5.400           6.750           0.562         1.0
+sgdma_top       VSS     5.717           7.146           0.596         1.0
+Both levels     VDD                     8.845           0.737         2.0
+Both levels     VSS                     8.912           0.743         2.0
 ==============  ======  ==============  ==============  ============  ======
 
 The sign-off IR check measures each level alone at the workload's own power
 against the 0.8% share, with ideal sources at the slice's 81 (VDD) and 78
 (VSS) TopMetal1 pin shapes and at the top's six taps per rail. It differs
 from the own checks in its power and in where it places the sources, and
-only the own checks add the drops of the two levels. The table gives its
-figures (sign-off at commit a00a6e8).
+only the own checks add the drops of the two levels. The table gives the
+figures of both levels' record runs of the release 1.0 rebuild (runs
+slice-17 and top-10).
 
 ==============  ======  ============  ==========  ========
 Level           Rail    Drop (mV)     Drop (%)    Limit
 ==============  ======  ============  ==========  ========
 sgdma_slice     VDD     1.38          0.115       0.8%
 sgdma_slice     VSS     1.36          0.113       0.8%
-sgdma_top       VDD     4.35          0.362       0.8%
-sgdma_top       VSS     7.50          0.625       0.8%
+sgdma_top       VDD     4.42          0.368       0.8%
+sgdma_top       VSS     7.47          0.622       0.8%
 ==============  ======  ============  ==========  ========
 
 Every supply wire and via must carry less than 70% of the technology LEF's
@@ -520,22 +539,26 @@ continuous service, that is 0.35 of the LEF's figure at 1.25 times the
 power (Planet-SGDMA specification, section 10.3). Sign-off does not judge
 current density. The own check gives the worst segment of each rail as a
 ratio to that limit, with the ratios on the top's upper layers, which carry
-the taps' current, beside it.
+the taps' current, beside it (release 1.0 rebuild, runs slice-17 and
+top-10).
 
 ==============  ======  ============  =============  =============  =============  =============
 Level           Rail    Worst ratio   Worst layer    TopMetal1      TopVia2        TopMetal2
 ==============  ======  ============  =============  =============  =============  =============
-sgdma_slice     VDD     0.569         Metal1 rail    0.010
-sgdma_slice     VSS     0.577         Metal1 rail    0.008
-sgdma_top       VDD     0.516         Metal1 rail    0.367          0.236          0.288
-sgdma_top       VSS     0.590         Metal1 rail    0.416          0.272          0.400
+sgdma_slice     VDD     0.568         Metal1 rail    0.010
+sgdma_slice     VSS     0.577         Metal1 rail    0.007
+sgdma_top       VDD     0.422         Metal1         0.298          0.181          0.317
+sgdma_top       VSS     0.409         TopMetal2      0.336          0.208          0.409
 ==============  ======  ============  =============  =============  =============  =============
 
-The largest current in one TopMetal2 segment of the top is 25.8 mA on VDD
-and 35.9 mA on VSS at 1.25 times. Both worst points of the slice lie on the
-Metal1 rails beside a frame buffer SRAM. Activity for both checks comes
-from the RTL dump of registers and ports only, so every figure of this
-section is an estimate. Dynamic drop was not measured.
+The largest current in one TopMetal2 segment of the top is 28.4 mA on VDD
+and 36.6 mA on VSS at 1.25 times, and the top's worst VSS segment is the
+TopMetal2 strap at its west middle tap (y 4,067.56 um). Both worst points
+of the slice lie on the Metal1 rails beside a frame buffer SRAM. The top's
+check leaves the segments between a slice's pins on different layers (216
+on VDD and 208 on VSS) to the slice's check. Activity for both checks
+comes from the RTL dump of registers and ports only, so every figure of
+this section is an estimate. Dynamic drop was not measured.
 
 5 Test
 ======
@@ -573,8 +596,8 @@ clock is low. The slices' chains each stay on the slice's one tree. The
 chains are numbered as Planet-SGDMA interface, section 2.1, gives, and
 ``scan_in[n]`` and ``scan_out[n]`` are the ends of chain *n*. The table
 gives their lengths from the stitcher's report and the own check
-``make check-scan-shift`` on the final netlists of runs slice-17 and
-top-10.
+``make check-scan-shift`` on the final netlists of the release 1.0
+rebuild (runs slice-17 and top-10).
 
 ==============  =============  ==============================  ======================
 Chains          Level          Trees in functional operation   Cells each
@@ -590,13 +613,13 @@ Chains          Level          Trees in functional operation   Cells each
 
 The 20 chains hold 37,492 scan cells, the top's 10,792 flops and the
 slices' 26,700, with the two latches on top. The longest chain holds 2,698
-cells, 107.9 us a load at 25 MHz (212.6 us in run top-09, whose chains
-followed the trees alone). The own check shifts a random pattern through
-every chain at 25 MHz, driving ``scan_in`` and sampling ``scan_out`` on the
-falling edge of ``tck``, and passed on both levels. Sign-off proves the
-netlists equal to the RTL with ``scan_en`` at 0 only, so the scan path is
-covered by that simulation and by timing in ``shift``. No test patterns
-were generated, and fault coverage was not measured.
+cells, 107.9 us a load at 25 MHz. The own check shifts a random pattern
+through every chain at 25 MHz, driving ``scan_in`` and sampling
+``scan_out`` on the falling edge of ``tck``, and passed on both levels.
+Sign-off proves the netlists equal to the RTL with ``scan_en`` at 0 only,
+so the scan path is covered by that simulation and by timing in
+``shift``. No test patterns were generated, and fault coverage was not
+measured.
 
 5.3 Capture clocking
 --------------------
@@ -605,9 +628,10 @@ In capture, ``test_mode`` is 1 and ``scan_en`` 0. Every clock tree runs
 from ``tck`` through the clock multiplexers, the crossings between the
 core, register and TAP trees become paths on one clock, and the reset
 synchronizers are bypassed. The slices see ``tck`` on their ``clk`` pin.
-Sign-off of run top-09 times ``capture`` at 40 ns with setup slack
-of +5.251 ns at the slow corner and hold slack of +0.049 ns at the fast
-corner, and ``shift`` gives the same figures.
+Sign-off's slack check, run alone on run top-10, times ``capture`` at
+40 ns with setup slack of +6.872 ns at the slow corner and hold slack of
++0.083 ns at the fast corner, and ``shift`` gives the same figures. The
+slice's record run gives +16.816 ns and +0.101 ns in both modes.
 
 5.4 Test access port
 --------------------
@@ -644,8 +668,8 @@ TAP as follows:
    path stop, outstanding AXI transactions complete, and DR bit 11 and
    STATUS bit 4 show the hold.
 2. Capture the DR until bits 5:1 are all 1. In the bench's ``mbist`` run
-   (sign-off at commit a00a6e8) this took 5,247 ``clk`` cycles from the
-   capture that first showed the hold.
+   (the slice's record run of the release 1.0 rebuild) this took 5,247
+   ``clk`` cycles from the capture that first showed the hold.
 3. Read the fail bits 10:6. A bit set marks its engine's SRAMs as failed.
 4. Assert ``rst_n`` while start is still set, shift a DR with bit 0 clear,
    and release ``rst_n``. The testbench resets the core before it clears
@@ -654,8 +678,10 @@ TAP as follows:
 
 Asserting ``trst_n`` also clears start and ends the hold. The bench's
 ``mbist`` run, which starts MBIST in mid-traffic and also reads IDCODE and
-BYPASS, passed on the RTL and on the synthesized and final netlists of both
-levels in the sign-off runs at commit a00a6e8.
+BYPASS, passed on the RTL and on the slice's synthesized and final
+netlists in the slice's record and release runs of the release 1.0
+rebuild, and on the top's synthesized and final netlists in the top's
+record run.
 
 6 Hand-off views
 ================
@@ -725,12 +751,12 @@ top's build reads it. The top's view is made from its functional mode
 exceptions given with ``-through`` or ``-to``, such as the bounds on the
 register port crossings, are not carried into the model.
 
-The top's views read the slice's hand-off views at the same corner. These
-differ from the views that the top was built and signed off with, which
-were extracted with the database's via resistance at nominal capacitance.
-At the slow corner the slice's clock insertion (run slice-16) is 1.875 ns
-in the hand-off view against 1.731 ns, and its clock-to-output is 0.16 ns
-later (median).
+The top's views read the slice's hand-off views at the same corner. The
+flow writes the slice views that the top's build and sign-off read at the
+same RC corners and cut resistances. On run slice-17 the two sets
+carry the same clock insertion and the same setup and hold arcs, and their
+clock-to-output arcs agree within 0.5 ps at the slow and typical corners
+and within 29 ps at the fast corner.
 
 6.3 Constraints
 ---------------
@@ -769,8 +795,9 @@ GDS                 the only top cell is the level, its outline equals the
                     LEF's size, and every cell of the netlist has a layout
 ==================  ==========================================================
 
-On the routed databases of runs slice-16 and top-09 the check passed every
-item at both levels. The figures it reports are given below.
+On the routed databases of the release 1.0 rebuild (runs slice-17 and
+top-10) the check passed every item at both levels. The figures it reports
+are given below.
 
 ===================  ==================================  ==================================
 Item                 sgdma_slice                         sgdma_top
@@ -828,30 +855,32 @@ area, keeping the kit's fill rules (``*Fil.*``) against the routed metal.
 7.2 DRC, LVS and antenna
 ------------------------
 
-Sign-off ran the kit's main DRC deck (590 rules) with the kit's extra rules
-left out at both levels, as a release of over 10,000 cells leaves them out.
+Sign-off runs the kit's main DRC deck (590 rules) at both levels and leaves
+the kit's extra rules out, as it does in a release of over 10,000 cells.
 The kit's SRAMs are black boxes at both levels, and the top's DRC and LVS
-take the slice as a black box, backed by the slice's passing run. The table
-gives what was run and what was not.
+take the slice as a black box, backed by the slice's passing run. The
+table gives what was run and what was not. The slice's record and release
+runs are those of the release 1.0 rebuild.
 
 ======================  ==================================  ==================================
-Check                   sgdma_slice (run slice-16)          sgdma_top (run top-09)
+Check                   sgdma_slice (run slice-17)          sgdma_top (run top-10)
 ======================  ==================================  ==================================
-Main DRC deck           pass in the whole run               pass in the clean rebuild's whole
-                                                            run (commit cd5a86b)
+Main DRC deck           pass in the record and release      pass in the record run
+                        runs
 Extra DRC rules         pass on run slice-17, on their own  not run
                         (signoff/sgdma_slice_decks.toml)
 Density                 12 density rules fail on run        not checked
                         slice-17, since the slice has no
                         fill (section 7.1)
-LVS                     pass, 282,017 instances, 38,908     pass in the clean rebuild's whole
-                        nets and 1,137 ports                run, over 1,623,510 instances,
-                                                            51,336 nets and 3,107 ports
-Antenna (sign-off)      pass                                pass
-Strict antenna          not run                             0 violations on the merged GDS,
-(own check)                                                 with no credit for a diode that a
-                                                            partial net reaches only through
-                                                            an upper layer
+LVS                     pass in both runs, 281,774          pass in the record run, 1,620,580
+                        instances, 38,862 nets and 1,137    instances, 53,004 nets and 3,107
+                        ports                               ports, the slice as a checked block
+Antenna (sign-off)      pass in both runs                   pass in the record run
+Own strict antenna      not run                             0 violations on the merged GDS of
+                                                            the release 1.0 rebuild, with no
+                                                            credit for a diode that a partial
+                                                            net reaches only through an upper
+                                                            layer
 ======================  ==================================  ==================================
 
 The chip's DRC must therefore run the kit's extra rules and the density
@@ -862,39 +891,45 @@ skips some enclosure rules of the technology LEF.
 --------------
 
 The items below are known and not closed (Sign-off of the design, section
-4, and the pending list of the sign-off configuration). None fails a
-sign-off check that ran to a result.
+4, and the pending list of the sign-off configuration). Apart from the
+density rules, which the release runs leave out, none fails a sign-off
+check that ran to a result.
 
 ==================================  ==========================================================
 Item                                State
 ==================================  ==========================================================
-Top DRC and LVS in one whole run    Both passed only when run alone. The design is signed off
-                                    once one whole run of the top passes both, and until then
-                                    the views come from the best routed database.
-Extra DRC rules and density         Not run on the top, whose spine has never met them.
+Top's release run                   Not yet run. The top's record run passed
+                                    (``SIGNOFF PASS``, 30 checks), and its ``--release``
+                                    run takes about three hours more.
+Top extra DRC rules and density     Not run on the top, whose spine has never met them.
                                     The chip's DRC must cover them (section 7.2).
+Slice density                       12 density rules fail on run slice-17 because the slice
+                                    has no fill. The chip must add fill over the block
+                                    (section 7.1).
 Activity of the supply checks       Taken from the RTL dump of registers and ports only, so
                                     the IR and EM figures of section 4 are estimates.
-Protocol rules at gate level        The bench catches rule P3 broken at the ports, but P2,
-                                    P4 and P12 broken change nothing at the ports and are
-                                    caught only by assertions inside the RTL, which are
-                                    absent from gate-level simulation. P7's counterexample
-                                    needs a tracker of depth 2, which the bench at depth 8
-                                    cannot make.
-Inbound mapper after a discard      By reading the RTL, not confirmed in simulation, the
-                                    mapper keeps presenting its lookup after its frame has
-                                    been discarded, and the tracker can take that frame's
-                                    bytes off an entry's count.
-Placed slice utilization            53.1% on runs slice-16 and slice-17, 0.1 point over the
-                                    floorplan check's window of 50% +/- 3. The outline is
-                                    unchanged.
-Layouts not yet signed off whole    Runs slice-17 and top-10 (current flow: sign-off RC
-                                    corners and balanced scan chains) passed sign-off's
-                                    slack and electrical checks only; their whole run is
-                                    still to come.
-Top routing room                    The top's global route after the clock tree stays over
-                                    the adjusted capacity on many edges, all with free
-                                    tracks. Detailed routing closes with no marker.
-Hand-off slice views                The top's hand-off views read slice views that differ
-                                    from those it was signed off with (section 6.2).
+Protocol rules at gate level        The bench catches rules P3 and P7 broken at the ports,
+                                    but P2, P4 and P12 broken change nothing at the ports
+                                    and are caught only by assertions inside the RTL,
+                                    which are absent from gate-level simulation.
+Frame discarded at its lookup       Erratum of release 1.0 (design review S25). When a
+                                    frame is discarded in the cycle in which the inbound
+                                    mapper presents a lookup for it, the lookup is still
+                                    granted and walked, and the walk's result can be
+                                    taken for the next frame. The slice then asks for a
+                                    host write of 0 bytes, the AXI write channel waits
+                                    for W beats that never come, and inbound traffic
+                                    stops. The bench case ``make discarded-lookup`` fails
+                                    on it. A frame is discarded after a link, length or
+                                    mapping error, or when its tag is aborted. The RTL
+                                    after release 1.0 presents no lookup for a discarded
+                                    frame; its layouts (runs slice-19 and top-14) have
+                                    had no whole sign-off run yet.
+Placed slice utilization            53.1% on run slice-17 (release 1.0 rebuild), 0.1 point
+                                    over the floorplan check's window of 50% +/- 3. The
+                                    outline is unchanged.
+Top routing room                    The top's global route after the clock tree (run
+                                    top-10) stays over the adjusted capacity by 18,531
+                                    tracks on 8,825 edges. Detailed routing closes with no
+                                    marker.
 ==================================  ==========================================================

@@ -211,12 +211,11 @@ the discarded lookup fails an own case.
   few cycles and meet it in a few rounds, and the bench does not report a
   sweep that no longer meets it. Rule P7 broken fails the tracker run at
   the ports (``bench_faults_and_discarded_lookup.rst``).
-* Confirmed in simulation (``make discarded-lookup``, listed in
-  ``signoff/pending``): the inbound mapper presents its lookup after its
-  frame has been discarded, the tracker grants it, and the walk's result,
-  computed for the next frame's offset, can reach the mapper while it waits
-  on the next frame. The slice then requests a host write of 0 bytes and
-  the top's AXI write channel stalls (``bench_faults_and_discarded_lookup.rst``).
+* The inbound mapper presented the lookup of a frame discarded in that
+  cycle, and the walk's result could be taken for the next frame, which
+  stalled the AXI write channel (``make discarded-lookup``). The RTL after
+  release 1.0 fixes it (``discarded_lookup_fix.rst``); the layouts of this
+  record still hold the fault.
 * The slice's sign-off runs give 23.8 s to 26.3 s for the bench's twelve
   runs (figure ``rtl_simulation_s``), but on a fully loaded machine they
   have taken up to 41 s of CPU, against the sign-off command's advice of
