@@ -81,9 +81,9 @@ of the current commit with their reasons.
 | Item | State |
 |---|---|
 | Frame discarded at its lookup (design review S25) | In release 1.0 a frame discarded in the cycle in which the inbound mapper presents a lookup for it still has that lookup walked, and the walk's result can be taken for the next frame. The slice then asks for a host write of 0 bytes and the AXI write channel stalls. The RTL of the current commit fixes it (below); release 1.0 keeps it until the next rebuild. |
-| Top's `--release` run | Not yet run. It takes about as long as the top's whole run (3 h 45 min). |
+| Top's `--release` run | Not yet run. It takes about as long as the top's whole run (about three hours). |
 | Protocol rules P2, P4 and P12 | Broken, they change nothing at the ports and are caught only by assertions inside the RTL, which gate-level simulation lacks. |
-| Placed slice utilization | 53.1% in release 1.0, 0.1 point over the floorplan check's window of 50% +/- 3. The current flow places the slice at 52.8% (below). |
+| Placed slice utilization | 53.1% in release 1.0, 0.1 point over the floorplan check's window of 50% +/- 3. The current commit places the slice at 52.6% (CI's floorplan check). |
 | Top's extra DRC rules and density | Not run on the top. The slice's extra rules pass, and 12 density rules fail on it for lack of fill, which the chip must add (`doc/integration.rst`, section 7). |
 
 ## Since release 1.0
