@@ -157,9 +157,11 @@ applies.
 4 Not run
 =========
 
-The layout of the slice was not rebuilt, so the figures of runs slice-17
-and top-10 are of the RTL before the fix, and the added term's timing was
-checked only on the synthesized netlist. Gate-level
-simulation, equivalence, the fault configuration and the whole sign-off
-were not run. The two discarded lookup cases ran in the simulator only,
+The added term's timing was first checked only on the synthesized netlist.
+The layouts of the fixed RTL were then built as runs slice-19 and top-14,
+which pass sign-off's slack and electrical checks (slice +0.269 /
++0.093 ns, top +0.247 / +0.071 ns) and the own flat timing and clock
+checks, and CI's equivalence of the placed slice against the RTL passed.
+Gate-level simulation, the fault configuration and the whole sign-off were
+not run on them. The two discarded lookup cases ran in the simulator only,
 outside the sign-off bench, which already has its twelve runs.
