@@ -60,7 +60,12 @@ levels; it was not tried.
 =========
 
 The same configuration for the top (``signoff/sgdma_top_decks.toml``) has
-not run: the top's main DRC takes about 30 GB, the extra rules run on one
-core each, and the top's whole run held the machine for the rest of this
-work. The extra rules ran once before on the slice's first routed layout
-and passed.
+not run to a result. It was started on release 1.0's top GDS at 18:55 UTC,
+after the release's whole run had ended, with
+``signoff run signoff/sgdma_top_decks.toml --only drc -j 8``. Its decks
+began at 19:08, and by 19:32 one of its six parts of extra rules
+(``LU.d``) had ended with no marker, while the other parts, the density
+rules and the main deck were still running. The run was then stopped at
+the end of the working day. The top's extra rules and density
+are therefore still unchecked. The extra rules ran once before on the
+slice's first routed layout and passed.
