@@ -25,7 +25,8 @@ and the scan chains' lengths. S22 and S23 were found by the release's
 clean rebuild, as failures of its make rules and own checks, S24 by
 reading the top's worst path stage by stage in both timers, S25 by a
 bench case written for a weakness found by reading the RTL, and S26 by the
-top's flat checks on a new slice's views. Every fix is now part of the Planet-SGDMA
+top's flat checks on a new slice's views. S27 was found by tracing the
+design's ports with each protocol fault planted. Every fix is now part of the Planet-SGDMA
 specification or of the flow.
 
 The table below gives each failing case, its severity, the fix, and the run
@@ -216,6 +217,11 @@ S26   The top's tree matched its registers to  minor     After the tree, the sli
       change of 30 ps in the views moved the              global-route estimates, at the middles
       top's registers 0.4 ns and failed flat              of their arrival ranges.
       skew and shift hold (run top-11).
+S27   The specification held that the faults   minor     Section 11 states that the P4 fault       ``make fault-ports``
+      of P2, P4 and P12 change nothing at the             moves its tag's done log entry, in an
+      ports. Traced at every port, the P4                 order that the interface leaves free,
+      fault moved its tag's done log entry                and the port traces check it.
+      ahead of another slice's abort.
 ====  ========================================  ========  ========================================  ==============================
 
 The capture mode of S5 is timed in both levels' sign-off runs and flat by

@@ -1093,14 +1093,22 @@ fails on P2 and P3 and the tracker run on P4 and P12, each on an assertion
 of the RTL. P3 also shows at the ports: an abort acknowledged ahead of the
 walk that it drops writes the tag's done log entry before the walk's
 ``TAG_STATE`` entry, and the end_abort run checks that order at every such
-done entry, so a netlist with the fault fails too. The other three faults
-change nothing at the ports. A dropped walk's write-back (P2) goes to a
+done entry, so a netlist with the fault fails too. The faults of P2 and
+P12 change nothing at the ports. A dropped walk's write-back (P2) goes to a
 context that the abort's acknowledgement clears before anything reads it.
-A retire that reaches the top after its tag's acknowledgement (P4) is
-ignored, because the tag is then not valid or has a new generation. A walk
-from another slice that reads the context in a retire's access stage (P12)
-gets ``TAG_STATE`` either way. These three are caught only by the RTL's
-assertions, which gate-level simulation lacks. The P7 patch is planted the
+A walk from another slice that reads the context in a retire's access stage
+(P12) gets ``TAG_STATE`` either way. The fault of P4 changes only when its
+tag's end completes. A retire that reaches the top after its tag's
+acknowledgement is ignored, because the tag is then not valid or has a new
+generation, and the end's done log entry can come ahead of an entry from
+another slice that would otherwise precede it. The interface leaves that
+order free, so no port check can reject it. These three are caught only by
+the RTL's assertions, which gate-level simulation lacks. ``make
+fault-ports`` traces every port of ``sgdma_top`` in the runs that hold the
+four cases, with each fault planted and without, with the assertions made
+to report only. The P2 and P12 traces equal those without the fault, each
+sweep meeting its race, and the P3 and P4 traces differ, on the register
+port's read data. The P7 patch is planted the
 same way. At depth 8 it trips neither of the tracker's P7 assertions, and
 the tracker run fails at the ports in its release phase, on a ``REPLACED``
 entry within the reorder limit.
