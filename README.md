@@ -82,7 +82,7 @@ of the current commit with their reasons.
 |---|---|
 | Frame discarded at its lookup (design review S25) | In release 1.0 a frame discarded in the cycle in which the inbound mapper presents a lookup for it still has that lookup walked, and the walk's result can be taken for the next frame. The slice then asks for a host write of 0 bytes and the AXI write channel stalls. The RTL of the current commit fixes it (below); release 1.0 keeps it until the next rebuild. |
 | Top's `--release` run | Not yet run. It takes about as long as the top's whole run (about three hours). |
-| Protocol rules P2, P4 and P12 | Broken, they change nothing at the ports and are caught only by assertions inside the RTL, which gate-level simulation lacks. |
+| Protocol rules P2, P4 and P12 | Broken, they are caught only by assertions inside the RTL, which gate-level simulation lacks. Traced at all 233 ports of the top (`make fault-ports`), P2 and P12 change nothing, and P4 changes only the order of two done log entries, which the interface leaves free (`runs/fault_ports.rst`). |
 | Placed slice utilization | 53.1% in release 1.0, 0.1 point over the floorplan check's window of 50% +/- 3. The current commit places the slice at 52.6% (CI's floorplan check). |
 | Top's extra DRC rules and density | Not run on the top. The slice's extra rules pass, and 12 density rules fail on it for lack of fill, which the chip must add (`doc/integration.rst`, section 7). |
 
@@ -115,6 +115,11 @@ the RTL. None of them has had a whole sign-off run yet:
   planted faults, plants rule P7 at the bench's tracker depth, marks an
   aborted tag from the start of the abort's register write, and carries
   the case of the discarded lookup (`runs/bench_faults_and_discarded_lookup.rst`).
+* `make fault-ports` plants the faults of rules P2, P3, P4 and P12 in the
+  RTL and compares every port of the top, cycle by cycle, with a run
+  without the fault. P3 and P4 show at the ports, P2 and P12 do not; P4
+  only reorders two done log entries, which the interface allows, so the
+  specification's section 11 is corrected (`runs/fault_ports.rst`).
 
 ## Building and testing
 
@@ -127,7 +132,8 @@ checks on the RTL, the slice flow through placement with the flow's own
 checks, equivalence of the placed slice against the RTL, early sign-off of
 both levels, the floorplan check with its bad case, the own layout checks
 on their bad cases, and the proofs of the mutants that change no port
-(`make mutant-proofs`). The floorplan check must fail on exactly the items
+(`make mutant-proofs`), and the port traces of the protocol faults
+(`make fault-ports`). The floorplan check must fail on exactly the items
 listed in `tests/listed_misses/floorplan.txt`, which is now empty.
 
 `make signoff` builds both levels from the checkout to GDS, runs the
