@@ -4,12 +4,15 @@
 # Figures of one make signoff run, as tables for its record
 # ==============================================================================
 #
-#   release_figures.py BUILD_DIR
+#   release_figures.py BUILD_DIR [LEVEL ...]
 #
 # Reads what one `make signoff` left in BUILD_DIR: each level's sign-off
 # report and verdict line, the step meter's table, and the own checks'
 # supply reports. Prints reStructuredText tables to standard output. A
-# missing file, figure or line is an error, never an empty cell.
+# missing file, figure or line is an error, never an empty cell. Naming
+# levels limits the verdict, slack, gate-level and bench tables to them, for
+# a run in which a level's sign-off did not end; the own checks' tables
+# always cover both levels.
 
 import csv
 import json
@@ -17,7 +20,9 @@ import pathlib
 import re
 import sys
 
-LEVELS = ["sgdma_slice", "sgdma_top"]
+ALL_LEVELS = ["sgdma_slice", "sgdma_top"]
+LEVELS = list(ALL_LEVELS)
+HEADS = {"sgdma_slice": "Slice", "sgdma_top": "Top"}
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 MODES = ["func", "shift", "mbist", "capture"]
 GATE_RUNS = ["test=mbist", "test=reset_port", "test=registers"]
@@ -108,7 +113,7 @@ def slack(reports):
                 row.append(f"{figure(reports[level], 'slack', f'setup_slack_{mode}_{name}_ns'):+.3f}")
                 row.append(f"{figure(reports[level], 'slack', f'hold_slack_{mode}_{name}_ns'):+.3f}")
             rows.append(row)
-    print(table(["Mode", "Corner", "Slice setup", "Slice hold", "Top setup", "Top hold"], rows))
+    print(table(["Mode", "Corner"] + [f"{HEADS[level]} {kind}" for level in LEVELS for kind in ("setup", "hold")], rows))
 
 
 # ------------------------------------------------------------------------------
@@ -120,7 +125,7 @@ def supply(build):
     ir = {}
     total = {}
     power = {}
-    for level in LEVELS:
+    for level in ALL_LEVELS:
         em_text = read(build / level / "own" / "supply_em.txt")
         ir_text = read(build / level / "own" / "supply_ir.txt")
         power[level] = re.search(r"^Power at the workload: ([\d.]+) mW", em_text, re.M)
@@ -142,10 +147,10 @@ def supply(build):
             fail(f"{level}: no power line in supply_em.txt")
     print(table(["Level", "Rail", "EM ratio", "Worst segment", "Drop, %"],
                 [(level, rail, f"{em[level, rail][0]:.3f}", em[level, rail][1], f"{ir[level, rail]:.3f}")
-                 for level in LEVELS for rail in ("VDD", "VSS")]
+                 for level in ALL_LEVELS for rail in ("VDD", "VSS")]
                 + [("both levels", rail, "", "", f"{total[rail]:.3f}") for rail in ("VDD", "VSS")]))
     print()
-    for level in LEVELS:
+    for level in ALL_LEVELS:
         print(f"    {level}: power at the workload {power[level].group(1)} mW, scaled by 1.25")
 
 
@@ -172,13 +177,15 @@ def bench(reports):
     rows = []
     for name in names:
         rows.append([name] + [f"{figure(reports[level], 'bench', name):g}" for level in LEVELS])
-    print(table(["Figure", "Slice", "Top"], rows))
+    print(table(["Figure"] + [HEADS[level] for level in LEVELS], rows))
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit(__doc__)
+    if len(sys.argv) < 2 or any(level not in ALL_LEVELS for level in sys.argv[2:]):
+        sys.exit("usage: release_figures.py BUILD_DIR [LEVEL ...], LEVEL one of " + ", ".join(ALL_LEVELS))
     build = pathlib.Path(sys.argv[1])
+    if sys.argv[2:]:
+        LEVELS[:] = sys.argv[2:]
     reports = {}
     for level in LEVELS:
         reports[level] = json.loads(read(build / "signoff" / level / "report.json"))
