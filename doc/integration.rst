@@ -830,24 +830,31 @@ Both levels fill their standard-cell rows with ``sg13g2_fill_1`` and
 Activ, poly or metal fill. The kit's density rules ran once on the slice's
 GDS of run slice-17 (``signoff/sgdma_slice_decks.toml``), and the table
 gives each layer's density over the slice against the rules' window. They
-have not run on the top.
+ran once on the top's GDS of run top-14, with the four slices of run
+slice-19 merged in (``signoff/sgdma_top_decks.toml``), whose densities over
+the whole die are in the last column.
 
-==========  =========  ===============
-Layer       Density    Rule
-==========  =========  ===============
-Activ       31.83%     35% to 55%
-GatPoly     19.06%     15% or more
-Metal1      26.79%     35% to 60%
-Metal2      13.83%     35% to 60%
-Metal3      16.45%     35% to 60%
-Metal4      17.75%     35% to 60%
-Metal5      10.32%     35% to 60%
-TopMetal1   11.51%     25% to 70%
-TopMetal2   0.00%      25% to 70%
-==========  =========  ===============
+==========  ===============  =========  ==========
+Layer       Rule             Slice      Top
+==========  ===============  =========  ==========
+Activ       35% to 55%       31.83%     28.39%
+GatPoly     15% or more      19.06%     20.12%
+Metal1      35% to 60%       26.79%     22.04%
+Metal2      35% to 60%       13.83%     10.78%
+Metal3      35% to 60%       16.45%     11.66%
+Metal4      35% to 60%       17.75%     14.07%
+Metal5      35% to 60%       10.32%     8.13%
+TopMetal1   25% to 70%       11.51%     19.32%
+TopMetal2   25% to 70%       0.00%      53.33%
+==========  ===============  =========  ==========
 
-Every layer but GatPoly is under its minimum, so the chip must fill Activ,
-GatPoly where needed, Metal1 to Metal5 and both top metals over the block.
+On the top, 13 density rules fail with 382 markers: the global minimum of
+Activ and of each metal from Metal1 to TopMetal1, and the fill coverage of
+Activ (17 windows), Metal1 (38) and Metal2 to Metal5 (80 each) in the
+rules' 800 x 800 um windows. TopMetal2 passes at the top, whose supply
+grid covers it. Every other layer but GatPoly is under its minimum, so the
+chip must fill Activ, GatPoly where needed, and Metal1 to TopMetal1 over
+the whole block.
 Because both abstracts obstruct every layer over the whole outline, the
 chip's fill and density run must work on the merged GDS over the block's
 area, keeping the kit's fill rules (``*Fil.*``) against the routed metal.
@@ -860,18 +867,21 @@ the kit's extra rules out, as it does in a release of over 10,000 cells.
 The kit's SRAMs are black boxes at both levels, and the top's DRC and LVS
 take the slice as a black box, backed by the slice's passing run. The
 table gives what was run and what was not. The slice's record and release
-runs are those of the release 1.0 rebuild.
+runs are those of the release 1.0 rebuild; the top's extra rules and
+density ran on run top-14 of the current design, which differs from
+top-10 by the flow changes and the slice's RTL fix made after release 1.0.
 
 ======================  ==================================  ==================================
 Check                   sgdma_slice (run slice-17)          sgdma_top (run top-10)
 ======================  ==================================  ==================================
 Main DRC deck           pass in the record and release      pass in the record run
                         runs
-Extra DRC rules         pass on run slice-17, on their own  not run
-                        (signoff/sgdma_slice_decks.toml)
-Density                 12 density rules fail on run        not checked
-                        slice-17, since the slice has no
-                        fill (section 7.1)
+Extra DRC rules         pass on run slice-17, on their own  4 of 6 parts clean on run top-14;
+                        (signoff/sgdma_slice_decks.toml)    the front-end and LU.c rules did
+                                                            not end (section 7.3)
+Density                 12 density rules fail on run        13 density rules fail on run
+                        slice-17, since the slice has no    top-14, since neither level has
+                        fill (section 7.1)                  fill (section 7.1)
 LVS                     pass in both runs, 281,774          pass in the record run, 1,620,580
                         instances, 38,862 nets and 1,137    instances, 53,004 nets and 3,107
                         ports                               ports, the slice as a checked block
@@ -901,8 +911,12 @@ Item                                State
 Top's release run                   Not yet run. The top's record run passed
                                     (``SIGNOFF PASS``, 30 checks), and its ``--release``
                                     run takes about three hours more.
-Top extra DRC rules and density     Not run on the top, whose spine has never met them.
-                                    The chip's DRC must cover them (section 7.2).
+Top extra DRC rules and density     On run top-14 the main rules and four of the six
+                                    parts of extra rules ran clean, and 13 density rules
+                                    fail for lack of fill (section 7.1). The front-end
+                                    extra rules and the latch-up rules LU.c and LU.c1 had
+                                    not ended after nearly 4 hours and were stopped; the chip's
+                                    DRC must cover them (section 7.2).
 Slice density                       12 density rules fail on run slice-17 because the slice
                                     has no fill. The chip must add fill over the block
                                     (section 7.1).
