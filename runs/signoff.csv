@@ -5,19 +5,19 @@ sgdma_slice,bench_outbound_rate_pct,98.5
 sgdma_slice,bench_workload_axi_rate_gbps,32.65
 sgdma_slice,bench_workload_end_ns,41212
 sgdma_slice,bench_workload_start_ns,16558
-sgdma_slice,cell_area_um2,722180
+sgdma_slice,cell_area_um2,719704
 sgdma_slice,core_area_um2,2.01457e+06
 sgdma_slice,die_area_um2,2.04916e+06
 sgdma_slice,excepted_endpoints,32
 sgdma_slice,exceptions,8
-sgdma_slice,hold_slack_ns,0.101091
+sgdma_slice,hold_slack_ns,0.092559
 sgdma_slice,max_delays_ns,20
 sgdma_slice,period_ns,7.407
-sgdma_slice,power_mw,24.7257
-sgdma_slice,setup_slack_ns,0.149038
-sgdma_slice,synth_cells,27461
+sgdma_slice,power_mw,25.3593
+sgdma_slice,setup_slack_ns,0.268682
+sgdma_slice,synth_cells,27524
 sgdma_slice,timed_endpoints,60288
-sgdma_slice,wire_length_um,2.93784e+06
+sgdma_slice,wire_length_um,2.87765e+06
 sgdma_top,bench_header_latency_cycles,11
 sgdma_top,bench_inbound_rate_pct,99.2
 sgdma_top,bench_outbound_rate_pct,98.5
