@@ -263,23 +263,42 @@ module sgdma_mbist #(
     // Status
     // =========================================================================
 
-    logic error_seen;
+    logic       error_seen;
+    logic       tested;
+    logic [4:0] finish_count;
+
+    // Once the test leaves its wait for idle, the SRAMs no longer hold what
+    // the core left in them, so the hold lasts until rst_n whatever start
+    // does. Done follows fail by DONE_DELAY cycles, more than the status
+    // crossing's 20 ns bound plus two tck periods, so that a TAP capture that
+    // sees done also sees the final fail.
+    localparam logic [4:0] DONE_DELAY = 5'd16;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            error_seen <= 1'b0;
-            core_hold  <= 1'b0;
-            done       <= 1'b0;
-            fail       <= 1'b0;
+            error_seen   <= 1'b0;
+            tested       <= 1'b0;
+            finish_count <= 5'd0;
+            core_hold    <= 1'b0;
+            done         <= 1'b0;
+            fail         <= 1'b0;
         end else begin
-            core_hold <= (phase_next != IDLE);
+            if (phase_next == QUIET_IN) begin
+                tested <= 1'b1;
+            end
+            core_hold <= (phase_next != IDLE) || tested;
             if (phase_next == ENABLE) begin
                 error_seen <= 1'b0;
             end else if (mismatch) begin
                 error_seen <= 1'b1;
             end
-            done <= (phase_next == FINISH);
+            if (phase_next != FINISH) begin
+                finish_count <= 5'd0;
+            end else if (finish_count != DONE_DELAY) begin
+                finish_count <= finish_count + 5'd1;
+            end
             fail <= (phase_next == FINISH) && (error_seen || mismatch);
+            done <= (phase_next == FINISH) && (finish_count == DONE_DELAY);
         end
     end
 

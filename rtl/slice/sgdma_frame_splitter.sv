@@ -648,12 +648,13 @@ module sgdma_frame_splitter (
 
         // Frames of the same request behind a failed read, and frames of the
         // tag not yet started when it is aborted, are dropped; a frame already
-        // leaving ends with error
+        // leaving ends with error. A first beat taken in the abort's cycle
+        // counts as leaving, since it is in the output register next cycle.
         assign failed_here   = read_failed && (receive_slot == s);
         assign behind_failed = read_failed && (frame_count == 2'd2) && (receive_slot == frame_first) &&
                                (frame_first != s) && same_request;
         assign abort_here    = command_active && command_abort && slot_used[s] && (frame_tag[s] == command_tag);
-        assign abort_mark    = abort_here && (tx_slot == s) && (tx_commit != 8'd0);
+        assign abort_mark    = abort_here && (tx_slot == s) && ((tx_commit != 8'd0) || take);
         assign abort_drop    = abort_here && !abort_mark;
 
         always_ff @(posedge clk or negedge rst_n) begin

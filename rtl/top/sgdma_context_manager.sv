@@ -301,6 +301,8 @@ module sgdma_context_manager
         logic [7:0] tag;
     } command_entry_t;
 
+    // One entry per tag with a command not yet sent, which the limit of 16
+    // outstanding tags bounds
     localparam int COMMAND_DEPTH = 16;
 
     command_phase_t   command_phase;
@@ -308,19 +310,12 @@ module sgdma_context_manager
     logic             accepted_port;
     logic             accepted_abort;
     logic             accepted_opened;
-
-    // Accepted ends and aborts wait here for their slice, so that the
-    // register access is answered without waiting for a port to drain
-    command_entry_t   queued_command;
-    command_entry_t   command_queue_head;
-    logic             command_queue_push;
-    logic             command_queue_pop;
-    logic [4:0]       command_queue_count;
     logic             command_queue_room;
 
-    // Head of the queue, registered for the issue decision
-    logic             command_pending;
-    command_entry_t   pending_command;
+    // Per slice, the command chosen for a port that has acknowledged its
+    // last one, registered for the issue decision
+    logic [3:0]       command_pending;
+    command_entry_t   pending_command [4];
 
     logic [3:0]       command_wait;
 
@@ -328,8 +323,7 @@ module sgdma_context_manager
     // it has left. Until then the slice may need those responses to finish
     // the earlier command, so its walks go on.
     for (genvar s = 0; s < 4; s++) begin : g_command_wait
-        assign command_wait[s] = command_pending && (pending_command.slice == 2'(s)) &&
-                                 !el_cmd_valid[s];
+        assign command_wait[s] = command_pending[s] && !el_cmd_valid[s];
     end
 
     // =========================================================================
@@ -1057,12 +1051,7 @@ module sgdma_context_manager
     // Tag commands
     // =========================================================================
 
-    logic       issue_command_now;
     logic [8:0] state_read;
-
-    assign issue_command_now = command_pending && !el_cmd_valid[pending_command.slice] &&
-                               !el_rsp_valid[pending_command.slice] &&
-                               !response_inflight[pending_command.slice];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1135,50 +1124,146 @@ module sgdma_context_manager
     // TAG_STATE layout, reserved bits zero
     assign command_state = {state_read[8:5], 2'b00, state_read[4:3], 5'b00000, state_read[2:0]};
 
-    // Command queue
-    assign command_queue_room = (command_queue_count < 5'(COMMAND_DEPTH));
+    // Command table. An abort that follows an end of the same tag joins the
+    // tag's entry and is sent after the end.
+    logic [COMMAND_DEPTH-1:0]       entry_valid;
+    logic [COMMAND_DEPTH-1:0][7:0]  entry_tag;
+    logic [COMMAND_DEPTH-1:0][1:0]  entry_slice;
+    logic [COMMAND_DEPTH-1:0]       entry_port;
+    logic [COMMAND_DEPTH-1:0]       entry_abort;
+    logic [COMMAND_DEPTH-1:0]       entry_second;
+    logic [COMMAND_DEPTH-1:0]       entry_match;
+    logic [COMMAND_DEPTH-1:0]       entry_free;
+    logic [COMMAND_DEPTH-1:0]       entry_new;
+    logic                           command_queue_push;
+
+    for (genvar e = 0; e < COMMAND_DEPTH; e++) begin : g_entry_match
+        assign entry_match[e] = entry_valid[e] && (entry_tag[e] == command_tag);
+    end
+
+    assign entry_free = ~entry_valid & (entry_valid + 1'b1);
+    assign entry_new  = (entry_match != '0) ? '0 : entry_free;
+
+    assign command_queue_room = (entry_match != '0) || (entry_valid != '1);
     assign command_queue_push = (command_phase == COMMAND_QUEUE) && command_queue_room;
-    assign command_queue_pop  = (command_queue_count != 5'd0) && (!command_pending || issue_command_now);
 
-    assign queued_command.slice    = accepted_slice;
-    assign queued_command.port     = accepted_port;
-    assign queued_command.is_abort = accepted_abort;
-    assign queued_command.tag      = command_tag;
+    // A port takes one command at a time: busy from the choice of its
+    // command to the take of its acknowledge
+    logic [7:0] port_busy;
+    logic [7:0] port_chosen;
+    logic [7:0] port_acked;
 
-    sgdma_fifo #(
-        .WIDTH ($bits(command_entry_t)),
-        .DEPTH (COMMAND_DEPTH)
-    ) u_command_queue (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .push      (command_queue_push),
-        .push_data (queued_command),
-        .pop       (command_queue_pop),
-        .head      (command_queue_head),
-        .count     (command_queue_count)
-    );
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            command_pending <= 1'b0;
-        end else if (command_queue_pop) begin
-            command_pending <= 1'b1;
-        end else if (issue_command_now) begin
-            command_pending <= 1'b0;
+    for (genvar s = 0; s < 4; s++) begin : g_port_acked
+        for (genvar p = 0; p < 2; p++) begin : g_port
+            assign port_acked[2*s+p] = ack_pop[s] && (ack_port[s] == 1'(p));
         end
     end
 
+    // Entries whose port is free and whose slice can take one more, chosen
+    // round robin, one a cycle
+    logic [COMMAND_DEPTH-1:0] entry_ready;
+    logic [COMMAND_DEPTH-1:0] entry_grant;
+    logic [COMMAND_DEPTH-1:0] entry_taken;
+    logic                     choose;
+    command_entry_t           chosen_command;
+
+    for (genvar e = 0; e < COMMAND_DEPTH; e++) begin : g_ready
+        assign entry_ready[e] = entry_valid[e] && !port_busy[{entry_slice[e], entry_port[e]}] &&
+                                !command_pending[entry_slice[e]];
+    end
+
+    assign choose      = (entry_ready != '0);
+    assign entry_taken = choose ? entry_grant : '0;
+
+    sgdma_round_robin #(
+        .COUNT (COMMAND_DEPTH)
+    ) u_command_arbiter (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .request (entry_ready),
+        .advance (choose),
+        .grant   (entry_grant)
+    );
+
+    always_comb begin
+        chosen_command = '0;
+        for (int e = 0; e < COMMAND_DEPTH; e++) begin
+            if (entry_grant[e]) begin
+                chosen_command.slice    = entry_slice[e];
+                chosen_command.port     = entry_port[e];
+                chosen_command.is_abort = entry_abort[e];
+                chosen_command.tag      = entry_tag[e];
+            end
+        end
+    end
+
+    for (genvar p = 0; p < 8; p++) begin : g_port_chosen
+        assign port_chosen[p] = choose && ({chosen_command.slice, chosen_command.port} == 3'(p));
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_busy <= '0;
+        end else begin
+            port_busy <= (port_busy | port_chosen) & ~port_acked;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_valid  <= '0;
+            entry_second <= '0;
+        end else begin
+            for (int e = 0; e < COMMAND_DEPTH; e++) begin
+                if (entry_taken[e]) begin
+                    entry_valid[e]  <= entry_second[e] || (command_queue_push && entry_match[e]);
+                    entry_second[e] <= 1'b0;
+                end else if (command_queue_push && entry_match[e]) begin
+                    entry_second[e] <= 1'b1;
+                end else if (command_queue_push && entry_new[e]) begin
+                    entry_valid[e]  <= 1'b1;
+                    entry_second[e] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // The second command of a tag is the other kind
     always_ff @(posedge clk) begin
-        if (command_queue_pop) begin
-            pending_command <= command_queue_head;
+        for (int e = 0; e < COMMAND_DEPTH; e++) begin
+            if (entry_taken[e]) begin
+                entry_abort[e] <= !entry_abort[e];
+            end else if (command_queue_push && entry_new[e]) begin
+                entry_tag[e]   <= command_tag;
+                entry_slice[e] <= accepted_slice;
+                entry_port[e]  <= accepted_port;
+                entry_abort[e] <= accepted_abort;
+            end
         end
     end
 
     for (genvar s = 0; s < 4; s++) begin : g_command
+        logic chosen_here;
         logic load_command;
 
-        assign load_command = issue_command_now && (pending_command.slice == 2'(s));
+        assign chosen_here  = choose && (chosen_command.slice == 2'(s));
+        assign load_command = command_pending[s] && !el_cmd_valid[s] && !el_rsp_valid[s] && !response_inflight[s];
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                command_pending[s] <= 1'b0;
+            end else if (chosen_here) begin
+                command_pending[s] <= 1'b1;
+            end else if (load_command) begin
+                command_pending[s] <= 1'b0;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (chosen_here) begin
+                pending_command[s] <= chosen_command;
+            end
+        end
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -1192,9 +1277,9 @@ module sgdma_context_manager
 
         always_ff @(posedge clk) begin
             if (load_command) begin
-                el_cmd_tag[s]   <= pending_command.tag;
-                el_cmd_port[s]  <= pending_command.port;
-                el_cmd_abort[s] <= pending_command.is_abort;
+                el_cmd_tag[s]   <= pending_command[s].tag;
+                el_cmd_port[s]  <= pending_command[s].port;
+                el_cmd_abort[s] <= pending_command[s].is_abort;
             end
         end
     end
@@ -1261,6 +1346,15 @@ module sgdma_context_manager
 
     ack_first_no_done : assert property (@(posedge clk)
         (is_ack && !ack_final) |=> !done_valid);
+
+    // The command table never fills, since it holds at most one entry for
+    // each of the 16 outstanding tags
+    command_table_room : assert property (@(posedge clk)
+        (command_phase == COMMAND_QUEUE) |-> command_queue_room);
+
+    // A port has at most one command between its choice and its acknowledge
+    command_one_per_port : assert property (@(posedge clk)
+        (port_chosen & port_busy) == '0);
 
     // A retire holds its tag from its grant to its write-back
     retire_serialized : assert property (@(posedge clk)
