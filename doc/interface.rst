@@ -143,11 +143,12 @@ dpN_xdone_error        out    1      the request ended early, held until
                                      the next completion, 0 after ``rst_n``
 =====================  =====  =====  ========================================
 
-**Inbound frames.** A frame has ``ceil(length/8)`` beats. Bytes beyond the
-length in the last beat are ignored. A frame whose length is 0 or more
-than 1024 is accepted in full, discarded and logged (``FRAME_LEN``). A
-frame whose ``last`` comes on another beat is accepted in full and logged
-(``FRAME_LEN``), and its bytes from the next burst on are discarded. Frames of one tag may arrive in any
+**Inbound frames.** A frame has ``ceil(length/8)`` beats, or one beat if
+its length is 0. Bytes beyond the length in the last beat are ignored. A
+frame whose length is 0 or more than 1024 is accepted in full, discarded
+and logged (``FRAME_LEN``). A frame whose ``last`` comes on another beat
+is accepted in full and logged (``FRAME_LEN``). Its leading bytes may be
+written, and the rest is discarded. Frames of one tag may arrive in any
 order and interleaved with other tags' frames on the port, but not
 interleaved beat by beat: each frame's beats are contiguous on its port.
 Byte *i* of a frame is written to the host address that the tag's
@@ -171,7 +172,8 @@ one's last frame leaves. The second request is taken once every frame of
 the first has been mapped to host addresses, and ``dpN_xfer_ready`` is high
 while the port can take a request. Requests of a port are served and completed in the order they
 were accepted, and the frames of one never interleave with another's. A
-request stops early, with
+request's ``dpN_xdone_valid`` pulse may come after the first beats of the
+next request's first frame. A request stops early, with
 ``dpN_xdone_error`` set, at a read error (the frame in progress leaves
 with ``dpN_tx_error``), at an offset error (no frame for the bytes that
 can't be placed), or when the tag is aborted. A request of length 0 ends
@@ -232,8 +234,8 @@ Address       Name              Access  Function
                                         bit 1 error interrupt enable; reset 0
 0x008         STATUS            RO      bit 0 error log not empty, bit 1 done
                                         log not empty, bit 2 error log
-                                        overflowed, bit 3 sixteen ends or
-                                        aborts outstanding,
+                                        overflowed, bit 3 sixteen tags with
+                                        an end or abort outstanding,
                                         bit 4 MBIST hold active
 0x00C         IRQ_STATUS        RW1C    bit 0 completion, bit 1 error
 0x010         ERR_LOG           RO pop  bit 31 valid, bits 19:16 cause,
@@ -249,7 +251,7 @@ Address       Name              Access  Function
                                         bit 12 direction (1 outbound),
                                         bit 13 first element is the last,
                                         bits 17:16 command (1 start, 2 end,
-                                        3 abort)
+                                        3 abort), reads 0
 0x400+4t      TAG_STATE[t]      RO      bit 0 valid, bit 1 ending, bit 2
                                         aborting, bits 9:8 generation, bits
                                         14:12 bound drive port, bit 15
@@ -259,10 +261,11 @@ Address       Name              Access  Function
 A read of ERR_LOG or DONE_LOG returns the oldest entry and removes it. An
 empty log reads 0. Each log holds 16 entries. When the error log is full a
 new error is dropped and STATUS bit 2 is set until the log is read empty.
-The done log can't overflow, because at most 16 ends or aborts can be
-outstanding, counting unread done log entries. While 16 are, STATUS bit 3
-is high, and an end or abort command is refused and logged with cause
-``TAG_STATE``. A refused command does not wait, so firmware can always read
+The done log can't overflow, because at most 16 tags can have an end or
+abort outstanding, counting unread done log entries. An abort that follows
+an end of the same tag is not counted again. While 16 tags are
+outstanding, STATUS bit 3 is high, and an end or abort command is refused
+and logged with cause ``TAG_STATE``. A refused command does not wait, so firmware can always read
 the done log. IRQ_STATUS bit 0 is set when an entry enters the done log and bit 1
 when an entry enters the error log. ``rp_irq`` is high while
 ``IRQ_STATUS & CTRL[1:0]`` is not zero.
@@ -288,8 +291,10 @@ Code  Cause            Condition
 ====  ===============  =======================================================
 
 The drive port field of an entry is the port that found the error, or the
-port written with a refused command. A write or read response error is
-logged once for each failed burst.
+port written with a refused command. A frame or request that a walk or a
+length check fails is logged once. A write or read response error is
+logged once for each failed burst. Bursts requested before a request's
+first read error returned may fail and be logged too.
 
 **Commands.** A COMMAND write takes the staging registers at 0x020 to
 0x030 as they are. Its ``rp_ack`` is given once the command has been
@@ -432,11 +437,13 @@ rst_n        Core state is cleared: every tag becomes not valid, tracker
              ``dpN_xdone_valid`` go low, and
              ``m_axi_bready`` and ``m_axi_rready`` are low during reset.
              The memory fabric and link layers are reset with ``rst_n`` and
-             must drop their transactions too. A register access that the
-             port had already accepted is answered after the core leaves
-             reset, with read data 0 and no write performed. An access
-             raised while the core is in reset waits and is then served
-             normally. Contexts left in the SRAMs are never used.
+             must drop their transactions too. An access is accepted at
+             the first rising edge of ``reg_clk`` at which ``rp_req`` is
+             high. A register access that the port had already accepted is
+             answered after the core leaves reset, with read data 0 and no
+             write performed. An access raised while the core is in reset
+             waits and is then served normally. Contexts left in the SRAMs
+             are never used.
 reg_rst_n    The register port's ``reg_clk`` side is cleared: ``rp_ack`` and
              ``rp_irq`` go low. A core access in flight completes in the
              core, and its acknowledge is not shown to the host. Core state
