@@ -179,9 +179,9 @@ with ``dpN_tx_error``), at an offset error (no frame for the bytes that
 can't be placed), or when the tag is aborted. A request of length 0 ends
 at once with the error bit set and is logged (``FRAME_LEN``).
 
-**Rate.** Each port moves at most one 8-byte beat a cycle in total,
-summed over its two directions, and a slice at most one beat a cycle in
-each direction.
+**Rate.** Each port sustains at most one 8-byte beat a cycle summed over
+its two directions, and may move one beat each way in a cycle. A slice
+moves at most one beat a cycle in each direction.
 
 **Latency.** Without contention a frame that hits in the tracker, or one
 that misses on a tag whose current element covers the frame's offset,

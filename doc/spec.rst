@@ -109,10 +109,12 @@ frame of the request the port pulses ``dpN_xdone_valid``.
 
 Port A of a buffer serves the link side and port B the host side. Inbound
 traffic writes through A and reads through B, and outbound traffic does the
-reverse. One drive port therefore moves at most one 8-byte beat a cycle,
-summed over its two directions. A slice reaches its full rate of one beat a
-cycle in each direction (8 bytes at 135 MHz, 1.08 GB/s) only with its two
-directions on different ports, which is how the peak workload runs.
+reverse. One drive port therefore sustains at most one 8-byte beat a
+cycle, summed over its two directions. It may move one beat each way in a
+cycle, because the outbound stream leaves from an output register that is
+read ahead. A slice reaches its full rate of one beat a cycle in each
+direction (8 bytes at 135 MHz, 1.08 GB/s) only with its two directions on
+different ports, which is how the peak workload runs.
 
 2.4 Host burst size
 -------------------
