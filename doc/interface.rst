@@ -414,12 +414,12 @@ port waits for an entry. Its tag
 then gets an ``REPLACED`` error, and any later frame for the lost range
 gets an ``OFFSET`` error.
 
-The reorder limit follows from this. For each tag of a port, count its
-elements from the one that holds its oldest unfinished frame to the one
-that holds its newest accepted frame. A tag with no frame held counts none.
-With up to two frames held in the port's buffer, any order of frames is
-placed without error while these counts, summed over every tag of the port
-in both directions, come to ``TRACKER_DEPTH`` or fewer.
+The reorder limit follows from this. For each tag of a port whose frames
+arrive out of order, count its elements from the one that holds its lowest
+byte not yet moved to the one that holds the highest byte of any frame
+accepted so far. Count one more for each frame of an in-order tag held in
+the port's buffer. Any order of frames is placed without error while these
+counts, summed over both directions, come to ``TRACKER_DEPTH`` or fewer.
 
 6 Resets
 ========

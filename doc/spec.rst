@@ -1053,9 +1053,12 @@ P9    A current element with out-of-order bytes is        follows section 5.2
 P10   The last resort applies while every frame or        follows section 5.2
       request of the port waits, an empty slot counting
       as waiting
-P11   The reorder limit counts the elements of every      follows section 4.5
-      tag on the port, from each tag's oldest
-      unfinished frame to its newest accepted one
+P11   The reorder limit counts, for each tag on the port  follows section 4.5
+      whose frames arrive out of order, its elements
+      from the one that holds its lowest byte not yet
+      moved to the one that holds the highest byte of
+      any frame accepted so far, plus one entry for each
+      frame of an in-order tag held in the slots
 P12   A retire holds its tag busy from its grant to its   follows; assertion
       write-back                                          seen to fail on a
                                                           broken design
