@@ -563,10 +563,13 @@ by a four-phase level handshake with held data, and each side's reset is
 synchronized into the other. The TAP drives the MBIST start level into
 ``clk``, and the MBIST done, fail and hold levels return into ``tck``.
 Every request, acknowledge and level passes a two-stage ``sgdma_sync``.
-Each crossing keeps a maximum delay of one core period (7.407 ns) with clock
-latency ignored, and has no hold check in the functional modes. Held data is
-taken at least two receiving edges after its request is seen, so the bound
-leaves a period in hand.
+The register port's crossings keep a maximum delay of one core period
+(7.407 ns). Held data is taken at least two receiving edges after its
+request is seen, so that bound leaves a period in hand. The MBIST start
+level into ``clk`` and the status levels into ``tck`` keep 20.0 ns, half a
+``tck`` period, because the slices' engines lie up to 6 mm from the TAP.
+Every bound ignores clock latency, and no crossing has a hold check in the
+functional modes.
 
 5.3 Resets
 ----------
