@@ -426,8 +426,10 @@ rst_n        Every tag becomes not valid, and tracker entries, frame
 reg_rst_n    ``rp_ack`` and ``rp_irq`` go low. A core access in flight
              completes in the core without an acknowledge to the host. Core
              state is unchanged.
-trst_n       The TAP returns to Test-Logic-Reset with IDCODE selected. The
-             MBIST start level is released, which ends an MBIST hold.
+trst_n       The TAP returns to Test-Logic-Reset with IDCODE selected, and
+             the MBIST start level is released. An MBIST engine that has
+             begun to use its SRAMs keeps its part of the core held until
+             ``rst_n`` is asserted (section 5.5).
 ===========  ===============================================================
 
 After ``rst_n`` or ``reg_rst_n`` ends, an access in the first cycle of its
@@ -676,11 +678,15 @@ TAP as follows:
    start, so that no frame held during the test resumes on the contexts,
    buffers and tracker entries that the test has left invalid.
 
-Asserting ``trst_n`` also clears start and ends the hold. The bench's
-``mbist`` run, which starts MBIST in mid-traffic and also reads IDCODE and
-BYPASS, passed on the RTL and on the slice's synthesized and final
-netlists in the slice's record and release runs of the release 1.0
-rebuild, and on the top's synthesized and final netlists in the top's
+Clearing start, by a DR update, Test-Logic-Reset or ``trst_n``, ends the
+hold only for an engine that still waits for the core to go idle. An
+engine that has begun to use its SRAMs keeps its part of the core held,
+with DR bit 11 and STATUS bit 4 set, until ``rst_n`` is asserted.
+
+The bench's ``mbist`` run, which starts MBIST in mid-traffic and also
+reads IDCODE and BYPASS, passed on the RTL and on the slice's synthesized
+and final netlists in the slice's record and release runs of the release
+1.0 rebuild, and on the top's synthesized and final netlists in the top's
 record run.
 
 6 Hand-off views

@@ -448,8 +448,10 @@ reg_rst_n    The register port's ``reg_clk`` side is cleared: ``rp_ack`` and
              ``rp_irq`` go low. A core access in flight completes in the
              core, and its acknowledge is not shown to the host. Core state
              is unchanged.
-trst_n       The TAP returns to Test-Logic-Reset with IDCODE selected. The
-             MBIST start level is released, which ends an MBIST hold.
+trst_n       The TAP returns to Test-Logic-Reset with IDCODE selected, and
+             the MBIST start level is released. An MBIST engine that has
+             begun to use its SRAMs keeps its part of the core held until
+             ``rst_n`` is asserted (section 7).
 ===========  =================================================================
 
 After ``rst_n`` or ``reg_rst_n`` ends, the first access in the next cycle of
@@ -479,9 +481,14 @@ command path stop, and outstanding AXI transactions complete. Each engine
 then keeps its SRAMs disabled for a cycle, selects their BIST ports, runs
 a March C- test over every address of its SRAMs with solid and
 checkerboard data, and raises done, with fail if any read mismatched.
-Clearing start ends the test and releases the hold. Contexts, buffers and
-tracker entries are invalid after MBIST, so ``rst_n`` must be asserted
-before traffic resumes.
+Clearing start ends the test. If start falls while an engine still waits
+for the core to go idle, its hold ends at once, because no SRAM has been
+touched. Once an engine has left that wait, it keeps its part of the core
+held until ``rst_n`` is asserted, whatever the start level does afterwards
+(a DR update that clears start, an entry to Test-Logic-Reset or
+``trst_n``). DR bit 11 and STATUS bit 4 stay set while the hold lasts.
+Contexts, buffers and tracker entries are invalid after MBIST, so
+``rst_n`` must be asserted before traffic resumes.
 
 8 Ordering and contention
 =========================
