@@ -648,7 +648,9 @@ the following sequence:
    cycle. Reads are registered raw and compared in the next cycle.
 4. A disabled cycle, the BIST enable lowered, a disabled cycle, then done
    and fail.
-5. Start falls, which clears done, fail and the hold.
+5. Start falls, which clears done and fail. The engine keeps its unit held
+   until ``rst_n``, because the SRAMs no longer hold what the unit left in
+   them. Start falling during step 1 ends the hold at once.
 
 March C- takes 10 accesses per address, so two backgrounds over 256
 addresses take 5,120 cycles, 37.9 us at 135 MHz, plus the wait for idle.
