@@ -669,9 +669,7 @@ TAP as follows:
    The core then holds. Every ready output and the register port's command
    path stop, outstanding AXI transactions complete, and DR bit 11 and
    STATUS bit 4 show the hold.
-2. Capture the DR until bits 5:1 are all 1. In the bench's ``mbist`` run
-   (the slice's record run of the release 1.0 rebuild) this took 5,247
-   ``clk`` cycles from the capture that first showed the hold.
+2. Capture the DR until bits 5:1 are all 1.
 3. Read the fail bits 10:6. A bit set marks its engine's SRAMs as failed.
 4. Assert ``rst_n`` while start is still set, shift a DR with bit 0 clear,
    and release ``rst_n``. The testbench resets the core before it clears

@@ -480,7 +480,11 @@ Setting start holds the core: every ready output and the register port's
 command path stop, and outstanding AXI transactions complete. Each engine
 then keeps its SRAMs disabled for a cycle, selects their BIST ports, runs
 a March C- test over every address of its SRAMs with solid and
-checkerboard data, and raises done, with fail if any read mismatched.
+checkerboard data, and sets fail if any read mismatched. It raises done 16
+``clk`` cycles (118.5 ns) after its fail bit is final, which is more than
+the status crossing's bound of 20 ns plus two ``tck`` periods, so every DR
+capture that shows an engine's done also shows its final fail.
+
 Clearing start ends the test. If start falls while an engine still waits
 for the core to go idle, its hold ends at once, because no SRAM has been
 touched. Once an engine has left that wait, it keeps its part of the core
