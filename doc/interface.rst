@@ -298,8 +298,8 @@ first read error returned may fail and be logged too.
 
 **Commands.** A COMMAND write takes the staging registers at 0x020 to
 0x030 as they are. Its ``rp_ack`` is given once the command has been
-accepted by the context manager, so a following access sees its effect in
-TAG_STATE.
+accepted by the context manager, without waiting for any drive port, so a
+following access sees its effect in TAG_STATE.
 
 ============  =========================  ======================================
 Command       Accepted when              Effect
@@ -314,6 +314,13 @@ abort         tag valid, not aborting    abort sent to the bound port, tag
 A command that is not accepted in the tag's state is ignored and logged
 with cause ``TAG_STATE``. A start with a first element that is bad is
 accepted, and the first walk that reaches the element gets the error.
+
+Each drive port takes one end or abort at a time. Accepted ends and aborts
+wait in the top, in a table of 16 entries, one for each tag with a command
+not yet sent to its port, which the limit of 16 outstanding tags bounds.
+Each is sent to its port once that port has acknowledged its previous
+command, so a port that can't finish a tag delays only its own commands.
+An abort that follows an end of the same tag is sent after that end.
 
 When the bound port has acknowledged every end and abort of the tag, the
 context is cleared (tag not valid), and a done log entry is written with

@@ -328,6 +328,11 @@ in the slice, and while the top's request register is empty
 abort, until the top has taken the acknowledgement, the port sends no walk
 of the tag.
 
+The top holds accepted ends and aborts in a table of 16 entries, one for
+each tag with a command not yet sent, and sends each on ``el_cmd`` once its
+port has acknowledged its previous command, so a port has at most one
+command outstanding.
+
 3.4 Error reports
 -----------------
 
