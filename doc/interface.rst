@@ -528,8 +528,13 @@ end against frames in flight         the end waits for every frame already
 frame of a tag whose end has         the frame waits for the acknowledgement,
 drained the port                     and its walk then gets ``TAG_STATE``
 abort against frames in flight       frames being written stop at the next
-                                     burst, queued data is dropped, the
-                                     request in progress ends with error
+                                     burst, queued data is dropped, and the
+                                     request in progress ends with error.
+                                     An outbound frame whose first beat has
+                                     left the port ends with all its beats
+                                     and ``dpN_tx_last``, with
+                                     ``dpN_tx_error`` set, before the
+                                     request's error completion
 ends or aborts of tags on different  each gets its done log entry, in any
 slices that complete together        order
 MBIST start against traffic          traffic stops at beat boundaries, see 7
