@@ -143,11 +143,12 @@ dpN_xdone_error        out    1      the request ended early, held until
                                      the next completion, 0 after ``rst_n``
 =====================  =====  =====  ========================================
 
-**Inbound frames.** A frame has ``ceil(length/8)`` beats. Bytes beyond the
-length in the last beat are ignored. A frame whose length is 0 or more
-than 1024 is accepted in full, discarded and logged (``FRAME_LEN``). A
-frame whose ``last`` comes on another beat is accepted in full and logged
-(``FRAME_LEN``), and its bytes from the next burst on are discarded. Frames of one tag may arrive in any
+**Inbound frames.** A frame has ``ceil(length/8)`` beats, or one beat if
+its length is 0. Bytes beyond the length in the last beat are ignored. A
+frame whose length is 0 or more than 1024 is accepted in full, discarded
+and logged (``FRAME_LEN``). A frame whose ``last`` comes on another beat
+is accepted in full and logged (``FRAME_LEN``). Its leading bytes may be
+written, and the rest is discarded. Frames of one tag may arrive in any
 order and interleaved with other tags' frames on the port, but not
 interleaved beat by beat: each frame's beats are contiguous on its port.
 Byte *i* of a frame is written to the host address that the tag's
@@ -171,15 +172,16 @@ one's last frame leaves. The second request is taken once every frame of
 the first has been mapped to host addresses, and ``dpN_xfer_ready`` is high
 while the port can take a request. Requests of a port are served and completed in the order they
 were accepted, and the frames of one never interleave with another's. A
-request stops early, with
+request's ``dpN_xdone_valid`` pulse may come after the first beats of the
+next request's first frame. A request stops early, with
 ``dpN_xdone_error`` set, at a read error (the frame in progress leaves
 with ``dpN_tx_error``), at an offset error (no frame for the bytes that
 can't be placed), or when the tag is aborted. A request of length 0 ends
 at once with the error bit set and is logged (``FRAME_LEN``).
 
-**Rate.** Each port moves at most one 8-byte beat a cycle in total,
-summed over its two directions, and a slice at most one beat a cycle in
-each direction.
+**Rate.** Each port sustains at most one 8-byte beat a cycle summed over
+its two directions, and may move one beat each way in a cycle. A slice
+moves at most one beat a cycle in each direction.
 
 **Latency.** Without contention a frame that hits in the tracker, or one
 that misses on a tag whose current element covers the frame's offset,
@@ -232,8 +234,8 @@ Address       Name              Access  Function
                                         bit 1 error interrupt enable; reset 0
 0x008         STATUS            RO      bit 0 error log not empty, bit 1 done
                                         log not empty, bit 2 error log
-                                        overflowed, bit 3 sixteen ends or
-                                        aborts outstanding,
+                                        overflowed, bit 3 sixteen tags with
+                                        an end or abort outstanding,
                                         bit 4 MBIST hold active
 0x00C         IRQ_STATUS        RW1C    bit 0 completion, bit 1 error
 0x010         ERR_LOG           RO pop  bit 31 valid, bits 19:16 cause,
@@ -249,7 +251,7 @@ Address       Name              Access  Function
                                         bit 12 direction (1 outbound),
                                         bit 13 first element is the last,
                                         bits 17:16 command (1 start, 2 end,
-                                        3 abort)
+                                        3 abort), reads 0
 0x400+4t      TAG_STATE[t]      RO      bit 0 valid, bit 1 ending, bit 2
                                         aborting, bits 9:8 generation, bits
                                         14:12 bound drive port, bit 15
@@ -259,10 +261,11 @@ Address       Name              Access  Function
 A read of ERR_LOG or DONE_LOG returns the oldest entry and removes it. An
 empty log reads 0. Each log holds 16 entries. When the error log is full a
 new error is dropped and STATUS bit 2 is set until the log is read empty.
-The done log can't overflow, because at most 16 ends or aborts can be
-outstanding, counting unread done log entries. While 16 are, STATUS bit 3
-is high, and an end or abort command is refused and logged with cause
-``TAG_STATE``. A refused command does not wait, so firmware can always read
+The done log can't overflow, because at most 16 tags can have an end or
+abort outstanding, counting unread done log entries. An abort that follows
+an end of the same tag is not counted again. While 16 tags are
+outstanding, STATUS bit 3 is high, and an end or abort command is refused
+and logged with cause ``TAG_STATE``. A refused command does not wait, so firmware can always read
 the done log. IRQ_STATUS bit 0 is set when an entry enters the done log and bit 1
 when an entry enters the error log. ``rp_irq`` is high while
 ``IRQ_STATUS & CTRL[1:0]`` is not zero.
@@ -288,13 +291,15 @@ Code  Cause            Condition
 ====  ===============  =======================================================
 
 The drive port field of an entry is the port that found the error, or the
-port written with a refused command. A write or read response error is
-logged once for each failed burst.
+port written with a refused command. A frame or request that a walk or a
+length check fails is logged once. A write or read response error is
+logged once for each failed burst. Bursts requested before a request's
+first read error returned may fail and be logged too.
 
 **Commands.** A COMMAND write takes the staging registers at 0x020 to
 0x030 as they are. Its ``rp_ack`` is given once the command has been
-accepted by the context manager, so a following access sees its effect in
-TAG_STATE.
+accepted by the context manager, without waiting for any drive port, so a
+following access sees its effect in TAG_STATE.
 
 ============  =========================  ======================================
 Command       Accepted when              Effect
@@ -309,6 +314,13 @@ abort         tag valid, not aborting    abort sent to the bound port, tag
 A command that is not accepted in the tag's state is ignored and logged
 with cause ``TAG_STATE``. A start with a first element that is bad is
 accepted, and the first walk that reaches the element gets the error.
+
+Each drive port takes one end or abort at a time. Accepted ends and aborts
+wait in the top, in a table of 16 entries, one for each tag with a command
+not yet sent to its port, which the limit of 16 outstanding tags bounds.
+Each is sent to its port once that port has acknowledged its previous
+command, so a port that can't finish a tag delays only its own commands.
+An abort that follows an end of the same tag is sent after that end.
 
 When the bound port has acknowledged every end and abort of the tag, the
 context is cleared (tag not valid), and a done log entry is written with
@@ -409,12 +421,12 @@ port waits for an entry. Its tag
 then gets an ``REPLACED`` error, and any later frame for the lost range
 gets an ``OFFSET`` error.
 
-The reorder limit follows from this. For each tag of a port, count its
-elements from the one that holds its oldest unfinished frame to the one
-that holds its newest accepted frame. A tag with no frame held counts none.
-With up to two frames held in the port's buffer, any order of frames is
-placed without error while these counts, summed over every tag of the port
-in both directions, come to ``TRACKER_DEPTH`` or fewer.
+The reorder limit follows from this. For each tag of a port whose frames
+arrive out of order, count its elements from the one that holds its lowest
+byte not yet moved to the one that holds the highest byte of any frame
+accepted so far. Count one more for each frame of an in-order tag held in
+the port's buffer. Any order of frames is placed without error while these
+counts, summed over both directions, come to ``TRACKER_DEPTH`` or fewer.
 
 6 Resets
 ========
@@ -432,17 +444,21 @@ rst_n        Core state is cleared: every tag becomes not valid, tracker
              ``dpN_xdone_valid`` go low, and
              ``m_axi_bready`` and ``m_axi_rready`` are low during reset.
              The memory fabric and link layers are reset with ``rst_n`` and
-             must drop their transactions too. A register access that the
-             port had already accepted is answered after the core leaves
-             reset, with read data 0 and no write performed. An access
-             raised while the core is in reset waits and is then served
-             normally. Contexts left in the SRAMs are never used.
+             must drop their transactions too. An access is accepted at
+             the first rising edge of ``reg_clk`` at which ``rp_req`` is
+             high. A register access that the port had already accepted is
+             answered after the core leaves reset, with read data 0 and no
+             write performed. An access raised while the core is in reset
+             waits and is then served normally. Contexts left in the SRAMs
+             are never used.
 reg_rst_n    The register port's ``reg_clk`` side is cleared: ``rp_ack`` and
              ``rp_irq`` go low. A core access in flight completes in the
              core, and its acknowledge is not shown to the host. Core state
              is unchanged.
-trst_n       The TAP returns to Test-Logic-Reset with IDCODE selected. The
-             MBIST start level is released, which ends an MBIST hold.
+trst_n       The TAP returns to Test-Logic-Reset with IDCODE selected, and
+             the MBIST start level is released. An MBIST engine that has
+             begun to use its SRAMs keeps its part of the core held until
+             ``rst_n`` is asserted (section 7).
 ===========  =================================================================
 
 After ``rst_n`` or ``reg_rst_n`` ends, the first access in the next cycle of
@@ -471,10 +487,19 @@ Setting start holds the core: every ready output and the register port's
 command path stop, and outstanding AXI transactions complete. Each engine
 then keeps its SRAMs disabled for a cycle, selects their BIST ports, runs
 a March C- test over every address of its SRAMs with solid and
-checkerboard data, and raises done, with fail if any read mismatched.
-Clearing start ends the test and releases the hold. Contexts, buffers and
-tracker entries are invalid after MBIST, so ``rst_n`` must be asserted
-before traffic resumes.
+checkerboard data, and sets fail if any read mismatched. It raises done 16
+``clk`` cycles (118.5 ns) after its fail bit is final, which is more than
+the status crossing's bound of 20 ns plus two ``tck`` periods, so every DR
+capture that shows an engine's done also shows its final fail.
+
+Clearing start ends the test. If start falls while an engine still waits
+for the core to go idle, its hold ends at once, because no SRAM has been
+touched. Once an engine has left that wait, it keeps its part of the core
+held until ``rst_n`` is asserted, whatever the start level does afterwards
+(a DR update that clears start, an entry to Test-Logic-Reset or
+``trst_n``). DR bit 11 and STATUS bit 4 stay set while the hold lasts.
+Contexts, buffers and tracker entries are invalid after MBIST, so
+``rst_n`` must be asserted before traffic resumes.
 
 8 Ordering and contention
 =========================
@@ -503,8 +528,13 @@ end against frames in flight         the end waits for every frame already
 frame of a tag whose end has         the frame waits for the acknowledgement,
 drained the port                     and its walk then gets ``TAG_STATE``
 abort against frames in flight       frames being written stop at the next
-                                     burst, queued data is dropped, the
-                                     request in progress ends with error
+                                     burst, queued data is dropped, and the
+                                     request in progress ends with error.
+                                     An outbound frame whose first beat has
+                                     left the port ends with all its beats
+                                     and ``dpN_tx_last``, with
+                                     ``dpN_tx_error`` set, before the
+                                     request's error completion
 ends or aborts of tags on different  each gets its done log entry, in any
 slices that complete together        order
 MBIST start against traffic          traffic stops at beat boundaries, see 7

@@ -109,10 +109,12 @@ frame of the request the port pulses ``dpN_xdone_valid``.
 
 Port A of a buffer serves the link side and port B the host side. Inbound
 traffic writes through A and reads through B, and outbound traffic does the
-reverse. One drive port therefore moves at most one 8-byte beat a cycle,
-summed over its two directions. A slice reaches its full rate of one beat a
-cycle in each direction (8 bytes at 135 MHz, 1.08 GB/s) only with its two
-directions on different ports, which is how the peak workload runs.
+reverse. One drive port therefore sustains at most one 8-byte beat a
+cycle, summed over its two directions. It may move one beat each way in a
+cycle, because the outbound stream leaves from an output register that is
+read ahead. A slice reaches its full rate of one beat a cycle in each
+direction (8 bytes at 135 MHz, 1.08 GB/s) only with its two directions on
+different ports, which is how the peak workload runs.
 
 2.4 Host burst size
 -------------------
@@ -325,6 +327,11 @@ in the slice, and while the top's request register is empty
 (``el_req_ready`` high). From the purge of an end, or the arrival of an
 abort, until the top has taken the acknowledgement, the port sends no walk
 of the tag.
+
+The top holds accepted ends and aborts in a table of 16 entries, one for
+each tag with a command not yet sent, and sends each on ``el_cmd`` once its
+port has acknowledged its previous command, so a port has at most one
+command outstanding.
 
 3.4 Error reports
 -----------------
@@ -561,10 +568,13 @@ by a four-phase level handshake with held data, and each side's reset is
 synchronized into the other. The TAP drives the MBIST start level into
 ``clk``, and the MBIST done, fail and hold levels return into ``tck``.
 Every request, acknowledge and level passes a two-stage ``sgdma_sync``.
-Each crossing keeps a maximum delay of one core period (7.407 ns) with clock
-latency ignored, and has no hold check in the functional modes. Held data is
-taken at least two receiving edges after its request is seen, so the bound
-leaves a period in hand.
+The register port's crossings keep a maximum delay of one core period
+(7.407 ns). Held data is taken at least two receiving edges after its
+request is seen, so that bound leaves a period in hand. The MBIST start
+level into ``clk`` and the status levels into ``tck`` keep 20.0 ns, half a
+``tck`` period, because the slices' engines lie up to 6 mm from the TAP.
+Every bound ignores clock latency, and no crossing has a hold check in the
+functional modes.
 
 5.3 Resets
 ----------
@@ -643,7 +653,9 @@ the following sequence:
    cycle. Reads are registered raw and compared in the next cycle.
 4. A disabled cycle, the BIST enable lowered, a disabled cycle, then done
    and fail.
-5. Start falls, which clears done, fail and the hold.
+5. Start falls, which clears done and fail. The engine keeps its unit held
+   until ``rst_n``, because the SRAMs no longer hold what the unit left in
+   them. Start falling during step 1 ends the hold at once.
 
 March C- takes 10 accesses per address, so two backgrounds over 256
 addresses take 5,120 cycles, 37.9 us at 135 MHz, plus the wait for idle.
@@ -1051,9 +1063,12 @@ P9    A current element with out-of-order bytes is        follows section 5.2
 P10   The last resort applies while every frame or        follows section 5.2
       request of the port waits, an empty slot counting
       as waiting
-P11   The reorder limit counts the elements of every      follows section 4.5
-      tag on the port, from each tag's oldest
-      unfinished frame to its newest accepted one
+P11   The reorder limit counts, for each tag on the port  follows section 4.5
+      whose frames arrive out of order, its elements
+      from the one that holds its lowest byte not yet
+      moved to the one that holds the highest byte of
+      any frame accepted so far, plus one entry for each
+      frame of an in-order tag held in the slots
 P12   A retire holds its tag busy from its grant to its   follows; assertion
       write-back                                          seen to fail on a
                                                           broken design
