@@ -651,8 +651,8 @@ the following sequence:
    before and after a BIST enable change.
 3. March C- with a solid and then a checkerboard background, one access a
    cycle. Reads are registered raw and compared in the next cycle.
-4. A disabled cycle, the BIST enable lowered, a disabled cycle, then done
-   and fail.
+4. A disabled cycle, the BIST enable lowered, a disabled cycle, then the
+   fail bit, and done 16 cycles later.
 5. Start falls, which clears done and fail. The engine keeps its unit held
    until ``rst_n``, because the SRAMs no longer hold what the unit left in
    them. Start falling during step 1 ends the hold at once.
