@@ -3216,6 +3216,8 @@ module sgdma_tb;
         logic [63:0] captured;
         bit [31:0]   value;
         bit          command_done;
+        longint      command_cycle;
+        longint      release_cycle;
         int          tags[$];
         longint      start;
 
@@ -3298,34 +3300,120 @@ module sgdma_tb;
         start_traffic(32, 2, tags);
         close_phase(tags, 60000, "traffic after MBIST");
 
-        // A command waits during the hold, and clearing start releases the
-        // hold before the test is done
+        // Clearing start while the engines still wait for idle ends the hold
+        // at once. Write responses held back for 2,000 cycles keep the core
+        // from going idle.
+        axi_config.b_delay_min = 2000;
+        axi_config.b_delay_max = 2000;
+        tags.delete();
+        start_traffic(24, 4, tags);
+        start = longint'(cycle);
+        while (u_memory.responses.size() == 0 && longint'(cycle) - start < 5000) begin
+            wait_cycles(1);
+        end
+        stop_poller();
+        mbist_start();
+        mbist_wait_hold("start cleared before idle");
+        u_tap.shift_dr(64'h0, 12, captured);
+        if (u_memory.responses.size() == 0) begin
+            fail("start cleared before idle: no write response outstanding when start was cleared");
+        end
+        if (captured[11] !== 1'b1 || captured[5:1] !== 5'b00000) begin
+            fail($sformatf("start cleared before idle: MBIST register %b when start was cleared",
+                           captured[11:0]));
+        end
+        hold_expected = 1'b0;
+        u_tap.shift_dr(64'h0, 12, captured);
+        if (captured[11:0] !== 12'h0) begin
+            fail($sformatf("start cleared before idle: MBIST register %b at the next capture",
+                           captured[11:0]));
+        end
+        register_read(REG_STATUS, value);
+        if (value[4] !== 1'b0) begin
+            fail($sformatf("start cleared before idle: STATUS %h after start was cleared", value));
+        end
+        axi_random(80, 8);
+        poller_on = 1'b1;
+        close_phase(tags, 60000, "traffic after start cleared before idle");
+
+        // Clearing start after the engines have begun keeps the hold, and a
+        // COMMAND write waits in it until rst_n. The core has been idle since
+        // the last phase, so the engines leave their wait for idle at once.
         stop_poller();
         mbist_start();
         mbist_wait_hold("cleared start");
-        command_done = 1'b0;
+        wait_cycles(200);
+        u_tap.shift_dr(64'h0, 12, captured);
+        if (captured[11] !== 1'b1 || captured[5:1] !== 5'b00000) begin
+            fail($sformatf("cleared start: MBIST register %b when start was cleared, expected hold and no done",
+                           captured[11:0]));
+        end
+        start = longint'(cycle);
+        while (longint'(cycle) - start < 400) begin
+            u_tap.shift_dr(64'h0, 12, captured);
+            if (captured[11] !== 1'b1 || captured[0] !== 1'b0) begin
+                fail($sformatf("cleared start: MBIST register %b %0d cycles after start was cleared",
+                               captured[11:0], longint'(cycle) - start));
+                break;
+            end
+            register_read(REG_STATUS, value);
+            if (value[4] !== 1'b1) begin
+                fail($sformatf("cleared start: STATUS %h %0d cycles after start was cleared",
+                               value, longint'(cycle) - start));
+                break;
+            end
+        end
+
+        // A register access accepted before rst_n is answered after it, with
+        // no write performed
+        command_done  = 1'b0;
+        command_cycle = 0;
+        release_cycle = 0;
         fork
             begin
                 register_write(REG_COMMAND, command_word(77, 2, 1'b0, 1'b1, COMMAND_START));
-                command_done = 1'b1;
+                command_done  = 1'b1;
+                command_cycle = longint'(cycle);
             end
             begin
-                wait_cycles(300);
-                if (command_done) begin
-                    fail("COMMAND write acknowledged during the MBIST hold");
+                start = longint'(cycle);
+                while (longint'(cycle) - start < 300) begin
+                    u_tap.shift_dr(64'h0, 12, captured);
+                    if (captured[11] !== 1'b1) begin
+                        fail($sformatf("cleared start: MBIST register %b with a COMMAND write waiting",
+                                       captured[11:0]));
+                        break;
+                    end
                 end
-                u_tap.shift_dr(64'h0, 12, captured);
+                if (command_done) begin
+                    fail("cleared start: COMMAND write acknowledged during the MBIST hold");
+                end
+                assert_core_reset();
                 hold_expected = 1'b0;
+                wait_cycles(10);
+                at_drive_point();
+                rst_n         = 1'b1;
+                release_cycle = longint'(cycle);
             end
         join
+        if (command_cycle <= release_cycle) begin
+            fail($sformatf("cleared start: COMMAND write answered at cycle %0d, rst_n released at %0d",
+                           command_cycle, release_cycle));
+        end
+        register_expect(REG_TAG_BASE + 12'(4 * 77), 32'h0, "COMMAND write answered after rst_n");
+        register_expect(REG_ERR_LOG, 32'h0, "COMMAND write answered after rst_n");
         mbist_check_released("cleared start");
-        core_reset(10);
 
-        // trst_n releases the hold
+        poller_on = 1'b1;
+        tags.delete();
+        start_traffic(40, 2, tags);
+        close_phase(tags, 60000, "traffic after a cleared start and rst_n");
+
+        // trst_n after the engines have begun keeps the hold until rst_n
+        stop_poller();
         mbist_start();
         mbist_wait_hold("trst_n");
-        wait_cycles(100);
-        hold_expected = 1'b0;
+        wait_cycles(200);
         @(posedge tck);
         #9;
         trst_n = 1'b0;
@@ -3333,22 +3421,30 @@ module sgdma_tb;
         #5;
         trst_n = 1'b1;
         start = longint'(cycle);
-        forever begin
+        while (longint'(cycle) - start < 3000) begin
             register_read(REG_STATUS, value);
-            if (value[4] === 1'b0) begin
-                break;
-            end
-            if (longint'(cycle) - start > 3000) begin
-                fail("MBIST hold still active after trst_n");
+            if (value[4] !== 1'b1) begin
+                fail($sformatf("trst_n: STATUS %h %0d cycles after trst_n", value, longint'(cycle) - start));
                 break;
             end
         end
-        core_reset(10);
+        u_tap.shift_ir(IR_MBIST, instruction);
+        u_tap.shift_dr(64'h0, 12, captured);
+        if (captured[11] !== 1'b1 || captured[0] !== 1'b0) begin
+            fail($sformatf("trst_n: MBIST register %b after trst_n, expected hold without start",
+                           captured[11:0]));
+        end
+        assert_core_reset();
+        hold_expected = 1'b0;
         wait_cycles(10);
+        at_drive_point();
+        rst_n = 1'b1;
+        mbist_check_released("trst_n");
+
         poller_on = 1'b1;
         tags.delete();
         start_traffic(48, 2, tags);
-        close_phase(tags, 60000, "traffic after trst_n ended MBIST");
+        close_phase(tags, 60000, "traffic after rst_n ended the hold kept over trst_n");
     endtask
 
     // =========================================================================
@@ -3539,7 +3635,7 @@ module sgdma_tb;
             "reset_core":  watchdog_cycles = 20000;
             "reset_port":  watchdog_cycles = 20000;
             "registers":   watchdog_cycles = 30000;
-            "mbist":       watchdog_cycles = 30000;
+            "mbist":       watchdog_cycles = 40000;
             "throughput":  watchdog_cycles = 20000;
             "workload":    watchdog_cycles = 20000;
             default:       watchdog_cycles = 1000;
