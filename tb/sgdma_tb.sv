@@ -1007,6 +1007,9 @@ module sgdma_tb;
                 fail($sformatf("drive port %0d request tag %0d never completed", port,
                                model.open_requests[port][i].tag));
             end
+            if (tx_frame_open[port]) begin
+                fail($sformatf("drive port %0d outbound frame left without its last beat", port));
+            end
         end
         $display("%t run over: %0d cycles, %0d inbound frames, %0d outbound frames of %0d bytes, %0d requests, %0d error and %0d done log entries",
                  $realtime, cycle, model.frames_expected, model.tx_frames_checked,

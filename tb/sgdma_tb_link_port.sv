@@ -59,6 +59,7 @@ module sgdma_tb_link_port (
     logic          xfer_move;
     logic          tx_move;
     logic          xdone_seen;
+    logic          sample_tx_valid;
     logic [63:0]   sample_tx_data;
     logic          sample_tx_last;
     logic [7:0]    sample_tx_tag;
@@ -165,6 +166,39 @@ module sgdma_tb_link_port (
         end
     endfunction
 
+    // A completion must not come while a frame of its own request is still
+    // unfinished: begun on the link, or its first beat presented, with the
+    // last beat not yet presented
+    function automatic void check_completion();
+        sgdma_request request;
+        bit [7:0]     frame_tag;
+        bit [31:0]    frame_offset;
+        bit [10:0]    frame_length;
+        if (model.open_requests[port].size() == 0) begin
+            return;
+        end
+        if (tx_count != 0) begin
+            frame_tag    = tx_frame_tag;
+            frame_offset = tx_frame_offset;
+            frame_length = tx_frame_length;
+        end else if (sample_tx_valid) begin
+            frame_tag    = sample_tx_tag;
+            frame_offset = sample_tx_offset;
+            frame_length = sample_tx_length;
+        end else begin
+            return;
+        end
+        if (sample_tx_valid && sample_tx_last) begin
+            return;
+        end
+        request = model.open_requests[port][0];
+        if (frame_tag == 8'(request.tag) && longint'(frame_offset) >= request.offset
+            && longint'(frame_offset) < request.finish) begin
+            fail($sformatf("drive port %0d request tag %0d completed while its frame at offset %0d had sent %0d of %0d beats",
+                           port, request.tag, frame_offset, tx_count, (int'(frame_length) + 7) / 8));
+        end
+    endfunction
+
     // =========================================================================
     // Cycle loop
     // =========================================================================
@@ -205,6 +239,7 @@ module sgdma_tb_link_port (
             xfer_move          = xfer_valid && (xfer_ready === 1'b1);
             tx_move            = (tx_valid === 1'b1) && tx_ready;
             xdone_seen         = (xdone_valid === 1'b1);
+            sample_tx_valid    = (tx_valid === 1'b1);
             sample_tx_data     = tx_data;
             sample_tx_last     = tx_last;
             sample_tx_tag      = tx_tag;
@@ -288,6 +323,7 @@ module sgdma_tb_link_port (
                     end
                 end
                 if (xdone_seen) begin
+                    check_completion();
                     xdone_count[port]++;
                     model.transfer_done(port, sample_xdone_tag, sample_xdone_error);
                     requests_open--;
@@ -301,6 +337,7 @@ module sgdma_tb_link_port (
                 if (tx_move) begin
                     collect_tx_beat(edge_index);
                 end
+                tx_frame_open[port] = (tx_count != 0);
             end
 
             // Next drive, half a period ahead of the edge that takes it
@@ -310,8 +347,9 @@ module sgdma_tb_link_port (
                 transfer      = null;
                 requests_open = 0;
                 tx_count      = 0;
-                rx_busy[port]   = 1'b0;
-                xfer_busy[port] = 1'b0;
+                rx_busy[port]       = 1'b0;
+                xfer_busy[port]     = 1'b0;
+                tx_frame_open[port] = 1'b0;
                 rx_queue[port].delete();
                 xfer_queue[port].delete();
                 idle_outputs();

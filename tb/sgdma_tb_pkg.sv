@@ -128,6 +128,9 @@ package sgdma_tb_pkg;
     // Cycle of the first beat of every outbound frame
     longint      tx_frame_edges[PORTS][$];
 
+    // Outbound frame whose first beat has moved and whose last has not
+    bit          tx_frame_open[PORTS] = '{default: 1'b0};
+
     // First cycle in which each request address was seen valid at the host port
     longint aw_first_edge[bit [39:0]];
     longint ar_first_edge[bit [39:0]];
