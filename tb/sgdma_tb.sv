@@ -3508,6 +3508,108 @@ module sgdma_tb;
     endtask
 
     // =========================================================================
+    // MBIST start released without rst_n
+    // =========================================================================
+
+    // Not sign-off runs. MBIST starts in mid-traffic on all eight ports, and
+    // once the test is under way its start level is released alone, by
+    // trst_n or by a DR update, with rst_n high. No held beat, host request
+    // or host write may then move until rst_n. The test is then ended as the
+    // integration notes give, and traffic runs again.
+    localparam int RELEASED_HOLD_CYCLES = 3000;
+
+    task automatic expect_no_resume(int count, string what);
+        for (int i = 0; i < count; i++) begin
+            @(posedge clk);
+            for (int port = 0; port < PORTS; port++) begin
+                if (tx_valid[port] === 1'b1 && tx_ready[port] === 1'b1) begin
+                    fail($sformatf("%s: drive port %0d sent a beat of tag %0d offset %0d, %0d cycles after the release began",
+                                   what, port, tx_tag[port], tx_offset[port], i));
+                    return;
+                end
+            end
+            if (m_axi_awvalid === 1'b1 && m_axi_awready === 1'b1) begin
+                fail($sformatf("%s: host write request to %h, %0d cycles after the release began", what,
+                               m_axi_awaddr, i));
+                return;
+            end
+            if (m_axi_wvalid === 1'b1 && m_axi_wready === 1'b1) begin
+                fail($sformatf("%s: host write beat, %0d cycles after the release began", what, i));
+                return;
+            end
+            if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1) begin
+                fail($sformatf("%s: host read request to %h, %0d cycles after the release began", what,
+                               m_axi_araddr, i));
+                return;
+            end
+        end
+    endtask
+
+    task automatic run_mbist_released(bit by_tap_reset);
+        sgdma_scatter_list list;
+        logic [3:0]        instruction;
+        logic [63:0]       captured;
+        int                tags[$];
+        string             what;
+
+        what = by_tap_reset ? "trst_n during the test" : "start cleared during the test";
+        axi_random(80, 8);
+        links(5, 2, 90);
+        poller_on = 1'b1;
+
+        // Tags 100 to 107, inbound on even ports in 1 KB frames, outbound on
+        // odd ports with one request for the whole list
+        for (int port = 0; port < PORTS; port++) begin
+            list = make_list(100 + port, port, port % 2 == 1, random_lengths(3, 1000, 2000), 25, 70);
+            start_tag(list);
+            if (list.outbound) begin
+                void'(send_request(port, list.tag, 0, list.total_length));
+            end else begin
+                stage_frames(port, list.tag, 0, list.total_length, 100, 0);
+                send_staged_frames(port, '{list.tag});
+            end
+        end
+        wait_cycles(200);
+
+        // Test under way, then start released alone
+        stop_poller();
+        mbist_start();
+        mbist_wait_hold(what);
+        for (int i = 0; i < 8; i++) begin
+            u_tap.shift_dr(64'h1, 12, captured);
+        end
+        if (captured[11] !== 1'b1 || captured[0] !== 1'b1) begin
+            fail($sformatf("%s: MBIST register %b before the release", what, captured[11:0]));
+        end
+        hold_expected = 1'b0;
+        at_drive_point();
+        fork
+            expect_no_resume(RELEASED_HOLD_CYCLES, what);
+            if (by_tap_reset) begin
+                trst_n = 1'b0;
+                wait_cycles(40);
+                at_drive_point();
+                trst_n = 1'b1;
+            end else begin
+                u_tap.shift_dr(64'h0, 12, captured);
+            end
+        join
+
+        // rst_n asserted, start cleared, rst_n released
+        assert_core_reset();
+        u_tap.shift_ir(IR_MBIST, instruction);
+        u_tap.shift_dr(64'h0, 12, captured);
+        at_drive_point();
+        rst_n = 1'b1;
+        wait_cycles(20);
+        mbist_check_released(what);
+
+        poller_on = 1'b1;
+        start_traffic(112, 2, tags);
+        close_phase(tags, 20000, $sformatf("traffic after %s", what));
+    endtask
+
+    // =========================================================================
     // Run selection
     // =========================================================================
 
@@ -3536,6 +3638,8 @@ module sgdma_tb;
             "held_walk":   watchdog_cycles = 5000;
             "discarded_lookup": watchdog_cycles = 5000;
             "discarded_lookup_other_tag": watchdog_cycles = 5000;
+            "mbist_tap_reset": watchdog_cycles = 16000;
+            "mbist_start_cleared": watchdog_cycles = 16000;
             "release":     watchdog_cycles = 20000;
             "end_abort":   watchdog_cycles = 40000;
             "errors":      watchdog_cycles = 20000;
@@ -3560,6 +3664,8 @@ module sgdma_tb;
             "held_walk":   run_held_walk();
             "discarded_lookup": run_discarded_lookup(1'b0);
             "discarded_lookup_other_tag": run_discarded_lookup(1'b1);
+            "mbist_tap_reset": run_mbist_released(1'b1);
+            "mbist_start_cleared": run_mbist_released(1'b0);
             "end_abort":   run_end_abort();
             "errors":      run_errors();
             "reset_core":  run_reset_core();
