@@ -3610,6 +3610,122 @@ module sgdma_tb;
     endtask
 
     // =========================================================================
+    // Abort against the first beat of an outbound frame
+    // =========================================================================
+
+    // Not a sign-off run. Drive port 1 holds the last beat of a request's
+    // first frame, with the second frame's data in the buffer. Its link takes
+    // that beat a chosen number of cycles after the abort's register write
+    // starts, which moves the second frame's first beat into the output
+    // register around the cycle in which the abort reaches the port. The
+    // second frame must then be dropped whole, or sent whole with error, and
+    // the request's completion must follow its last beat.
+    localparam int ABORT_SHIFT_LOW    = 8;
+    localparam int ABORT_SHIFT_HIGH   = 20;
+    localparam int ABORT_SHIFT_PASSES = 4;
+
+    // One beat moves on a link whose ready is otherwise held low
+    task automatic step_tx_beat(int port);
+        tx_ready_percent[port] = 100;
+        wait_cycles(1);
+        tx_ready_percent[port] = 0;
+    endtask
+
+    task automatic hold_at_last_beat(int port, string what);
+        longint start;
+        start = longint'(cycle);
+        forever begin
+            wait_cycles(1);
+            if (tx_valid[port] === 1'b1 && tx_last[port] === 1'b1) begin
+                break;
+            end
+            if (longint'(cycle) - start > 2000) begin
+                fail($sformatf("%s: no last beat on drive port %0d", what, port));
+                break;
+            end
+            step_tx_beat(port);
+        end
+    endtask
+
+    task automatic run_abort_open_frame();
+        sgdma_scatter_list list;
+        sgdma_transfer     transfer;
+        string             what;
+        int                shift;
+        int unsigned       started;
+        int unsigned       completed;
+        bit                sent;
+        bit                sent_before;
+        bit                crossed;
+        int                sends;
+        int                races;
+
+        axi_full_rate();
+        links(0, 0, 100);
+        tx_ready_percent[1] = 0;
+        sends       = 0;
+        races       = 0;
+
+        for (int pass = 0; pass < ABORT_SHIFT_PASSES; pass++) begin
+            sent_before = 1'b0;
+            crossed     = 1'b0;
+            for (shift = ABORT_SHIFT_LOW; shift <= ABORT_SHIFT_HIGH; shift++) begin
+                what = $sformatf("abort against a first beat, shift %0d", shift);
+                list = single_element_list(66, 1, 1'b1, 4096, 0);
+                start_tag(list);
+                completed = xdone_count[1];
+                transfer  = send_request(1, 66, 0, 4096);
+                wait_accepted(transfer);
+
+                // First frame held at its last beat, second frame buffered
+                hold_at_last_beat(1, what);
+                wait_cycles(40);
+
+                // Abort, and the last beat taken at the shift
+                started = tx_frame_edges[1].size();
+                fork
+                    abort_tag(66);
+                    begin
+                        @(posedge rp_req);
+                        wait_cycles(shift);
+                        step_tx_beat(1);
+                    end
+                join
+
+                // Drain, then the abort's done entry and the request's completion
+                wait_cycles(20);
+                tx_ready_percent[1] = 100;
+                wait_dones(5000, what);
+                wait_request_done(1, completed + 1, what);
+                tx_ready_percent[1] = 0;
+                wait_cycles(20);
+
+                sent = (tx_frame_edges[1].size() > started);
+                $display("%t %s: second frame %s", $realtime, what, sent ? "sent" : "dropped");
+                if (sent) begin
+                    sends++;
+                end
+                if (sent_before && !sent) begin
+                    crossed = 1'b1;
+                end
+                sent_before = sent;
+            end
+            if (crossed) begin
+                races++;
+            end
+        end
+        tx_ready_percent[1] = 100;
+        poll_logs();
+        model.check_errors_seen("abort against a first beat");
+        $display("%t abort against a first beat: %0d rounds, %0d second frames sent, %0d passes met the race",
+                 $realtime, ABORT_SHIFT_PASSES * (ABORT_SHIFT_HIGH - ABORT_SHIFT_LOW + 1), sends, races);
+        if (races < ABORT_SHIFT_PASSES) begin
+            fail($sformatf("abort against a first beat: %0d of %0d passes went from a sent second frame to a dropped one",
+                           races, ABORT_SHIFT_PASSES));
+        end
+    endtask
+
+    // =========================================================================
     // Run selection
     // =========================================================================
 
@@ -3640,6 +3756,7 @@ module sgdma_tb;
             "discarded_lookup_other_tag": watchdog_cycles = 5000;
             "mbist_tap_reset": watchdog_cycles = 16000;
             "mbist_start_cleared": watchdog_cycles = 16000;
+            "abort_open_frame": watchdog_cycles = 90000;
             "release":     watchdog_cycles = 20000;
             "end_abort":   watchdog_cycles = 40000;
             "errors":      watchdog_cycles = 20000;
@@ -3666,6 +3783,7 @@ module sgdma_tb;
             "discarded_lookup_other_tag": run_discarded_lookup(1'b1);
             "mbist_tap_reset": run_mbist_released(1'b1);
             "mbist_start_cleared": run_mbist_released(1'b0);
+            "abort_open_frame": run_abort_open_frame();
             "end_abort":   run_end_abort();
             "errors":      run_errors();
             "reset_core":  run_reset_core();
