@@ -3726,6 +3726,201 @@ module sgdma_tb;
     endtask
 
     // =========================================================================
+    // Tag commands while another port's link is stalled
+    // =========================================================================
+
+    // Not a sign-off run. Tag 40 is outbound on drive port 0, whose link takes
+    // no beat for LINK_STALL_CYCLES, so its first frame waits at the port and
+    // its end and abort wait for it. Ends of tags on other ports must
+    // complete meanwhile, and every COMMAND write must be acknowledged in
+    // time. Tags 48 to 59 are idle on drive ports 2 to 7, and each is ended
+    // and then aborted, so that its abort meets its end in progress or is
+    // refused after its completion.
+    localparam int LINK_STALL_CYCLES  = 30000;
+    localparam int COMMAND_ACK_CYCLES = 200;
+    localparam int OTHER_END_CYCLES   = 4000;
+
+    bit stalled_link_freed;
+
+    // A late write fails the run, and the stalled link is then freed so that
+    // the write can complete and the run go on
+    task automatic command_in_time(int tag, int command, string what);
+        bit [31:0] word;
+        bit [31:0] unused;
+        bit        completed;
+        bit        answered;
+        while (u_register_host.busy) begin
+            @(posedge reg_clk);
+        end
+        if (command == COMMAND_ABORT) begin
+            model.tag_aborted(tag);
+        end
+        word     = command_word(tag, bound_port(tag), 1'b0, 1'b0, command);
+        answered = 1'b0;
+        fork
+            begin
+                u_register_host.access(1'b1, REG_COMMAND, word, unused, completed, 40000);
+                answered = 1'b1;
+            end
+            begin
+                repeat (COMMAND_ACK_CYCLES) begin
+                    @(posedge reg_clk);
+                    if (answered) begin
+                        break;
+                    end
+                end
+                if (!answered) begin
+                    fail($sformatf("%s: COMMAND write %s tag %0d not acknowledged within %0d reg_clk cycles",
+                                   what, (command == COMMAND_ABORT) ? "abort" : "end", tag,
+                                   COMMAND_ACK_CYCLES));
+                    tx_ready_percent[0] = 100;
+                    stalled_link_freed  = 1'b1;
+                end
+            end
+        join
+        if (command == COMMAND_END) begin
+            model.tag_ended(tag);
+        end else begin
+            model.abort_requests(tag);
+        end
+    endtask
+
+    // Done entries of the idle tags, which the model does not predict, are
+    // counted here. An abort refused after its tag's completion is logged.
+    int idle_done_entries[int];
+
+    task automatic read_idle_dones(int limit);
+        bit [31:0] value;
+        bit [31:0] status;
+        longint    start;
+        bit        complete;
+        start = longint'(cycle);
+        forever begin
+            register_read(REG_STATUS, status);
+            while (status[1]) begin
+                register_read(REG_DONE_LOG, value);
+                if (!value[31]) begin
+                    break;
+                end
+                if (idle_done_entries.exists(value[7:0])) begin
+                    idle_done_entries[value[7:0]]++;
+                end else begin
+                    model.done_entry(value);
+                end
+                register_read(REG_STATUS, status);
+            end
+            complete = 1'b1;
+            foreach (idle_done_entries[key]) begin
+                complete &= (idle_done_entries[key] != 0);
+            end
+            if (complete || longint'(cycle) - start > limit) begin
+                break;
+            end
+            wait_cycles(64);
+        end
+    endtask
+
+    task automatic run_command_other_port();
+        sgdma_scatter_list list;
+        sgdma_transfer     transfer;
+        int                others[$];
+        int                tag;
+        longint            ended;
+        longint            start;
+        longint            stall_start;
+        int unsigned       completed;
+
+        axi_full_rate();
+        links(0, 0, 100);
+        tx_ready_percent[0] = 0;
+        stalled_link_freed  = 1'b0;
+
+        // Tag 40 outbound on drive port 0, 41 and 42 idle on drive port 1,
+        // 43 idle on drive port 2
+        list = make_list(40, 0, 1'b1, random_lengths(2, 2000, 3000), 0, 50);
+        start_tag(list);
+        for (int k = 0; k < 3; k++) begin
+            list = single_element_list(41 + k, (k < 2) ? 1 : 2, k < 2, 64, 0);
+            start_tag(list);
+        end
+        others = '{41, 42, 43};
+        completed = xdone_count[0];
+        transfer  = send_request(0, 40, 0, model.tag_list[40].total_length);
+        wait_accepted(transfer);
+        stall_start = longint'(cycle);
+        start       = longint'(cycle);
+        while (tx_valid[0] !== 1'b1 && longint'(cycle) - start < 2000) begin
+            wait_cycles(1);
+        end
+        if (tx_valid[0] !== 1'b1) begin
+            fail("tag 40: no frame waits at drive port 0");
+        end
+        wait_cycles(200);
+
+        // End and abort of tag 40, then ends on the other ports
+        command_in_time(40, COMMAND_END, "end of tag 40");
+        command_in_time(40, COMMAND_ABORT, "abort of tag 40 after its end");
+        foreach (others[i]) begin
+            command_in_time(others[i], COMMAND_END, $sformatf("end of tag %0d", others[i]));
+        end
+        ended = longint'(cycle);
+        forever begin
+            poll_logs();
+            if (!model.done_expected.exists(41) && !model.done_expected.exists(42)
+                && !model.done_expected.exists(43)) begin
+                break;
+            end
+            if (longint'(cycle) - ended > OTHER_END_CYCLES) begin
+                foreach (others[i]) begin
+                    if (model.done_expected.exists(others[i])) begin
+                        fail($sformatf("end of tag %0d on drive port %0d not in the done log within %0d cycles, with drive port 0's link stalled",
+                                       others[i], bound_port(others[i]), OTHER_END_CYCLES));
+                    end
+                end
+                break;
+            end
+            wait_cycles(64);
+        end
+        $display("%t ends on other ports: done log read %0d cycles after the ends were written",
+                 $realtime, longint'(cycle) - ended);
+
+        // Twelve idle tags ended and aborted in turn, done log left unread
+        for (int port = 2; port < PORTS; port++) begin
+            for (int k = 0; k < 2; k++) begin
+                tag  = 48 + 2 * (port - 2) + k;
+                list = single_element_list(tag, port, k == 1, 64, 0);
+                start_tag(list);
+                idle_done_entries[tag] = 0;
+                model.expect_error(CAUSE_TAG_STATE, port, tag, 1'b0);
+            end
+        end
+        foreach (idle_done_entries[key]) begin
+            tag = key;
+            command_in_time(tag, COMMAND_END, $sformatf("end of idle tag %0d", tag));
+            model.done_expected.delete(tag);
+            command_in_time(tag, COMMAND_ABORT, $sformatf("abort of idle tag %0d after its end", tag));
+            model.done_expected.delete(256 + tag);
+        end
+        read_idle_dones(OTHER_END_CYCLES);
+        foreach (idle_done_entries[key]) begin
+            if (idle_done_entries[key] != 1) begin
+                fail($sformatf("idle tag %0d on drive port %0d: %0d done log entries within %0d cycles, expected one",
+                               key, bound_port(key), idle_done_entries[key], OTHER_END_CYCLES));
+            end
+        end
+
+        // Link of drive port 0 freed after the stall
+        while (longint'(cycle) - stall_start < LINK_STALL_CYCLES && !stalled_link_freed) begin
+            wait_cycles(64);
+        end
+        tx_ready_percent[0] = 100;
+        wait_request_done(0, completed + 1, "tag 40 after the stall");
+        wait_dones(5000, "tag 40 after the stall");
+        poll_logs();
+        model.check_errors_seen("tag commands while another port's link is stalled");
+    endtask
+
+    // =========================================================================
     // Run selection
     // =========================================================================
 
@@ -3757,6 +3952,7 @@ module sgdma_tb;
             "mbist_tap_reset": watchdog_cycles = 16000;
             "mbist_start_cleared": watchdog_cycles = 16000;
             "abort_open_frame": watchdog_cycles = 90000;
+            "command_other_port": watchdog_cycles = 60000;
             "release":     watchdog_cycles = 20000;
             "end_abort":   watchdog_cycles = 40000;
             "errors":      watchdog_cycles = 20000;
@@ -3784,6 +3980,7 @@ module sgdma_tb;
             "mbist_tap_reset": run_mbist_released(1'b1);
             "mbist_start_cleared": run_mbist_released(1'b0);
             "abort_open_frame": run_abort_open_frame();
+            "command_other_port": run_command_other_port();
             "end_abort":   run_end_abort();
             "errors":      run_errors();
             "reset_core":  run_reset_core();
