@@ -3921,6 +3921,83 @@ module sgdma_tb;
     endtask
 
     // =========================================================================
+    // MBIST status with a failing SRAM
+    // =========================================================================
+
+    // Not a sign-off run, and only meaningful in the fault case build, whose
+    // probe sticks one cell of slice 2's frame buffer at 1 and checks the
+    // order of done and fail at every engine. The DR is captured as the
+    // integration notes give, and every capture that shows an engine's done
+    // must show that engine's final fail.
+    localparam int          STUCK_ENGINE = 2;
+    localparam logic [4:0]  STUCK_FAILS  = 5'b00100;
+
+    task automatic run_mbist_status_order();
+        logic [63:0] captured;
+        int          tags[$];
+        int          captures;
+        longint      start;
+        string       what;
+
+        what = "failing SRAM";
+        axi_random(80, 8);
+        links(5, 2, 90);
+        wait_cycles(2);
+        if (!mbist_probe_bound) begin
+            fail("failing SRAM: the probe file is not in this build, so no SRAM fails and no order is checked");
+        end
+
+        // Test with one cell stuck
+        mbist_stuck_cell = 1'b1;
+        mbist_start();
+        mbist_wait_hold(what);
+        captures = 0;
+        start    = longint'(cycle);
+        forever begin
+            u_tap.shift_dr(64'h1, 12, captured);
+            captures++;
+            for (int engine = 0; engine < 5; engine++) begin
+                if (captured[1 + engine] === 1'b1 && captured[6 + engine] !== STUCK_FAILS[engine]) begin
+                    fail($sformatf("%s: capture %0d shows engine %0d done with fail %b, expected %b (register %b)",
+                                   what, captures, engine, captured[6 + engine], STUCK_FAILS[engine],
+                                   captured[11:0]));
+                end
+            end
+            if (captured[5:1] === 5'b11111) begin
+                break;
+            end
+            if (longint'(cycle) - start > 20000) begin
+                fail($sformatf("%s: MBIST done bits %b after %0d cycles", what, captured[5:1],
+                               longint'(cycle) - start));
+                break;
+            end
+        end
+        if (captured[10:6] !== STUCK_FAILS || captured[11] !== 1'b1) begin
+            fail($sformatf("%s: MBIST register %b, expected fail bits %b with the hold", what,
+                           captured[11:0], STUCK_FAILS));
+        end
+        if (mbist_done_rises != 5) begin
+            fail($sformatf("%s: the probe saw %0d of 5 engines raise done", what, mbist_done_rises));
+        end
+        $display("%t %s: MBIST done after %0d cycles and %0d captures, register %b", $realtime, what,
+                 longint'(cycle) - start, captures, captured[11:0]);
+        mbist_stuck_cell = 1'b0;
+
+        // rst_n asserted, start cleared, rst_n released
+        assert_core_reset();
+        hold_expected = 1'b0;
+        u_tap.shift_dr(64'h0, 12, captured);
+        at_drive_point();
+        rst_n = 1'b1;
+        wait_cycles(20);
+        mbist_check_released(what);
+
+        poller_on = 1'b1;
+        start_traffic(112, 2, tags);
+        close_phase(tags, 20000, "traffic after MBIST with a failing SRAM");
+    endtask
+
+    // =========================================================================
     // Run selection
     // =========================================================================
 
@@ -3953,6 +4030,7 @@ module sgdma_tb;
             "mbist_start_cleared": watchdog_cycles = 16000;
             "abort_open_frame": watchdog_cycles = 90000;
             "command_other_port": watchdog_cycles = 60000;
+            "mbist_status_order": watchdog_cycles = 16000;
             "release":     watchdog_cycles = 20000;
             "end_abort":   watchdog_cycles = 40000;
             "errors":      watchdog_cycles = 20000;
@@ -3981,6 +4059,7 @@ module sgdma_tb;
             "mbist_start_cleared": run_mbist_released(1'b0);
             "abort_open_frame": run_abort_open_frame();
             "command_other_port": run_command_other_port();
+            "mbist_status_order": run_mbist_status_order();
             "end_abort":   run_end_abort();
             "errors":      run_errors();
             "reset_core":  run_reset_core();

@@ -131,6 +131,11 @@ package sgdma_tb_pkg;
     // Outbound frame whose first beat has moved and whose last has not
     bit          tx_frame_open[PORTS] = '{default: 1'b0};
 
+    // Memory test probes, present only in the fault case build
+    bit          mbist_probe_bound  = 1'b0;
+    bit          mbist_stuck_cell   = 1'b0;
+    int unsigned mbist_done_rises   = 0;
+
     // First cycle in which each request address was seen valid at the host port
     longint aw_first_edge[bit [39:0]];
     longint ar_first_edge[bit [39:0]];
