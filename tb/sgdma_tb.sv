@@ -3619,9 +3619,13 @@ module sgdma_tb;
     // starts, which moves the second frame's first beat into the output
     // register around the cycle in which the abort reaches the port. The
     // second frame must then be dropped whole, or sent whole with error, and
-    // the request's completion must follow its last beat.
-    localparam int ABORT_SHIFT_LOW    = 8;
-    localparam int ABORT_SHIFT_HIGH   = 20;
+    // the request's completion must follow its last beat. The first shift at
+    // which the frame is dropped is found first, and the passes then sweep
+    // the shifts around it, so that a change of the abort's latency moves
+    // the sweep with it.
+    localparam int ABORT_SHIFT_LIMIT  = 80;
+    localparam int ABORT_SHIFT_BEFORE = 6;
+    localparam int ABORT_SHIFT_AFTER  = 4;
     localparam int ABORT_SHIFT_PASSES = 4;
 
     // One beat moves on a link whose ready is otherwise held low
@@ -3647,61 +3651,83 @@ module sgdma_tb;
         end
     endtask
 
-    task automatic run_abort_open_frame();
+    // One round, which tells whether the second frame was sent
+    task automatic abort_at_shift(int shift, output bit sent);
         sgdma_scatter_list list;
         sgdma_transfer     transfer;
         string             what;
-        int                shift;
         int unsigned       started;
         int unsigned       completed;
-        bit                sent;
-        bit                sent_before;
-        bit                crossed;
-        int                sends;
-        int                races;
+
+        what = $sformatf("abort against a first beat, shift %0d", shift);
+        list = single_element_list(66, 1, 1'b1, 4096, 0);
+        start_tag(list);
+        completed = xdone_count[1];
+        transfer  = send_request(1, 66, 0, 4096);
+        wait_accepted(transfer);
+
+        // First frame held at its last beat, second frame buffered
+        hold_at_last_beat(1, what);
+        wait_cycles(40);
+
+        // Abort, and the last beat taken at the shift
+        started = tx_frame_edges[1].size();
+        fork
+            abort_tag(66);
+            begin
+                @(posedge rp_req);
+                wait_cycles(shift);
+                step_tx_beat(1);
+            end
+        join
+
+        // Drain, then the abort's done entry and the request's completion
+        wait_cycles(20);
+        tx_ready_percent[1] = 100;
+        wait_dones(5000, what);
+        wait_request_done(1, completed + 1, what);
+        tx_ready_percent[1] = 0;
+        wait_cycles(20);
+
+        sent = (tx_frame_edges[1].size() > started);
+        $display("%t %s: second frame %s", $realtime, what, sent ? "sent" : "dropped");
+    endtask
+
+    task automatic run_abort_open_frame();
+        int shift;
+        int boundary;
+        int sends;
+        int races;
+        bit sent;
+        bit sent_before;
+        bit crossed;
 
         axi_full_rate();
         links(0, 0, 100);
         tx_ready_percent[1] = 0;
-        sends       = 0;
-        races       = 0;
 
+        // First shift with the second frame dropped
+        boundary = -1;
+        for (shift = 0; shift <= ABORT_SHIFT_LIMIT && boundary < 0; shift++) begin
+            abort_at_shift(shift, sent);
+            if (!sent) begin
+                boundary = shift;
+            end
+        end
+        if (boundary <= 0) begin
+            fail($sformatf("abort against a first beat: no shift from 0 to %0d went from a sent second frame to a dropped one",
+                           ABORT_SHIFT_LIMIT));
+            boundary = ABORT_SHIFT_BEFORE;
+        end
+
+        // Passes around it
+        sends = 0;
+        races = 0;
         for (int pass = 0; pass < ABORT_SHIFT_PASSES; pass++) begin
             sent_before = 1'b0;
             crossed     = 1'b0;
-            for (shift = ABORT_SHIFT_LOW; shift <= ABORT_SHIFT_HIGH; shift++) begin
-                what = $sformatf("abort against a first beat, shift %0d", shift);
-                list = single_element_list(66, 1, 1'b1, 4096, 0);
-                start_tag(list);
-                completed = xdone_count[1];
-                transfer  = send_request(1, 66, 0, 4096);
-                wait_accepted(transfer);
-
-                // First frame held at its last beat, second frame buffered
-                hold_at_last_beat(1, what);
-                wait_cycles(40);
-
-                // Abort, and the last beat taken at the shift
-                started = tx_frame_edges[1].size();
-                fork
-                    abort_tag(66);
-                    begin
-                        @(posedge rp_req);
-                        wait_cycles(shift);
-                        step_tx_beat(1);
-                    end
-                join
-
-                // Drain, then the abort's done entry and the request's completion
-                wait_cycles(20);
-                tx_ready_percent[1] = 100;
-                wait_dones(5000, what);
-                wait_request_done(1, completed + 1, what);
-                tx_ready_percent[1] = 0;
-                wait_cycles(20);
-
-                sent = (tx_frame_edges[1].size() > started);
-                $display("%t %s: second frame %s", $realtime, what, sent ? "sent" : "dropped");
+            for (shift = boundary - ABORT_SHIFT_BEFORE; shift <= boundary + ABORT_SHIFT_AFTER; shift++) begin
+                abort_at_shift(shift, sent);
                 if (sent) begin
                     sends++;
                 end
@@ -3717,8 +3743,9 @@ module sgdma_tb;
         tx_ready_percent[1] = 100;
         poll_logs();
         model.check_errors_seen("abort against a first beat");
-        $display("%t abort against a first beat: %0d rounds, %0d second frames sent, %0d passes met the race",
-                 $realtime, ABORT_SHIFT_PASSES * (ABORT_SHIFT_HIGH - ABORT_SHIFT_LOW + 1), sends, races);
+        $display("%t abort against a first beat: second frame first dropped at shift %0d, %0d passes over shifts %0d to %0d sent %0d second frames, %0d passes met the race",
+                 $realtime, boundary, ABORT_SHIFT_PASSES, boundary - ABORT_SHIFT_BEFORE,
+                 boundary + ABORT_SHIFT_AFTER, sends, races);
         if (races < ABORT_SHIFT_PASSES) begin
             fail($sformatf("abort against a first beat: %0d of %0d passes went from a sent second frame to a dropped one",
                            races, ABORT_SHIFT_PASSES));
@@ -4028,7 +4055,7 @@ module sgdma_tb;
             "discarded_lookup_other_tag": watchdog_cycles = 5000;
             "mbist_tap_reset": watchdog_cycles = 16000;
             "mbist_start_cleared": watchdog_cycles = 16000;
-            "abort_open_frame": watchdog_cycles = 90000;
+            "abort_open_frame": watchdog_cycles = 120000;
             "command_other_port": watchdog_cycles = 60000;
             "mbist_status_order": watchdog_cycles = 16000;
             "release":     watchdog_cycles = 20000;
