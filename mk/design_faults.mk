@@ -1,6 +1,6 @@
 # ==============================================================================
 # design_faults.mk
-# Directed cases on MBIST release, aborts and commands
+# Directed cases on MBIST, aborts and tag commands
 # ==============================================================================
 
 # The cases are not sign-off runs, because the bench already has its twelve.

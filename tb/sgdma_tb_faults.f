@@ -1,6 +1,6 @@
 // =============================================================================
 // sgdma_tb_faults.f
-// Bench files with the design probes of the fault cases
+// Bench files with probes for the fault cases
 // =============================================================================
 
 -f tb/sgdma_tb.f
