@@ -1007,6 +1007,9 @@ module sgdma_tb;
                 fail($sformatf("drive port %0d request tag %0d never completed", port,
                                model.open_requests[port][i].tag));
             end
+            if (tx_frame_open[port]) begin
+                fail($sformatf("drive port %0d outbound frame left without its last beat", port));
+            end
         end
         $display("%t run over: %0d cycles, %0d inbound frames, %0d outbound frames of %0d bytes, %0d requests, %0d error and %0d done log entries",
                  $realtime, cycle, model.frames_expected, model.tx_frames_checked,
@@ -3601,6 +3604,523 @@ module sgdma_tb;
     endtask
 
     // =========================================================================
+    // MBIST start released without rst_n
+    // =========================================================================
+
+    // Not sign-off runs. MBIST starts in mid-traffic on all eight ports, and
+    // once the test is under way its start level is released alone, by
+    // trst_n or by a DR update, with rst_n high. No held beat, host request
+    // or host write may then move until rst_n. The test is then ended as the
+    // integration notes give, and traffic runs again.
+    localparam int RELEASED_HOLD_CYCLES = 3000;
+
+    task automatic expect_no_resume(int count, string what);
+        for (int i = 0; i < count; i++) begin
+            @(posedge clk);
+            for (int port = 0; port < PORTS; port++) begin
+                if (tx_valid[port] === 1'b1 && tx_ready[port] === 1'b1) begin
+                    fail($sformatf("%s: drive port %0d sent a beat of tag %0d offset %0d, %0d cycles after the release began",
+                                   what, port, tx_tag[port], tx_offset[port], i));
+                    return;
+                end
+            end
+            if (m_axi_awvalid === 1'b1 && m_axi_awready === 1'b1) begin
+                fail($sformatf("%s: host write request to %h, %0d cycles after the release began", what,
+                               m_axi_awaddr, i));
+                return;
+            end
+            if (m_axi_wvalid === 1'b1 && m_axi_wready === 1'b1) begin
+                fail($sformatf("%s: host write beat, %0d cycles after the release began", what, i));
+                return;
+            end
+            if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1) begin
+                fail($sformatf("%s: host read request to %h, %0d cycles after the release began", what,
+                               m_axi_araddr, i));
+                return;
+            end
+        end
+    endtask
+
+    task automatic run_mbist_released(bit by_tap_reset);
+        sgdma_scatter_list list;
+        logic [3:0]        instruction;
+        logic [63:0]       captured;
+        int                tags[$];
+        string             what;
+
+        what = by_tap_reset ? "trst_n during the test" : "start cleared during the test";
+        axi_random(80, 8);
+        links(5, 2, 90);
+        poller_on = 1'b1;
+
+        // Tags 100 to 107, inbound on even ports in 1 KB frames, outbound on
+        // odd ports with one request for the whole list
+        for (int port = 0; port < PORTS; port++) begin
+            list = make_list(100 + port, port, port % 2 == 1, random_lengths(3, 1000, 2000), 25, 70);
+            start_tag(list);
+            if (list.outbound) begin
+                void'(send_request(port, list.tag, 0, list.total_length));
+            end else begin
+                stage_frames(port, list.tag, 0, list.total_length, 100, 0);
+                send_staged_frames(port, '{list.tag});
+            end
+        end
+        wait_cycles(200);
+
+        // Test under way, then start released alone
+        stop_poller();
+        mbist_start();
+        mbist_wait_hold(what);
+        for (int i = 0; i < 8; i++) begin
+            u_tap.shift_dr(64'h1, 12, captured);
+        end
+        if (captured[11] !== 1'b1 || captured[0] !== 1'b1) begin
+            fail($sformatf("%s: MBIST register %b before the release", what, captured[11:0]));
+        end
+        hold_expected = 1'b0;
+        at_drive_point();
+        fork
+            expect_no_resume(RELEASED_HOLD_CYCLES, what);
+            if (by_tap_reset) begin
+                trst_n = 1'b0;
+                wait_cycles(40);
+                at_drive_point();
+                trst_n = 1'b1;
+            end else begin
+                u_tap.shift_dr(64'h0, 12, captured);
+            end
+        join
+
+        // rst_n asserted, start cleared, rst_n released
+        assert_core_reset();
+        u_tap.shift_ir(IR_MBIST, instruction);
+        u_tap.shift_dr(64'h0, 12, captured);
+        at_drive_point();
+        rst_n = 1'b1;
+        wait_cycles(20);
+        mbist_check_released(what);
+
+        poller_on = 1'b1;
+        start_traffic(112, 2, tags);
+        close_phase(tags, 20000, $sformatf("traffic after %s", what));
+    endtask
+
+    // =========================================================================
+    // Abort against the first beat of an outbound frame
+    // =========================================================================
+
+    // Not a sign-off run. Drive port 1 holds the last beat of a request's
+    // first frame, with the second frame's data in the buffer. Its link takes
+    // that beat a chosen number of cycles after the abort's register write
+    // starts, which moves the second frame's first beat into the output
+    // register around the cycle in which the abort reaches the port. The
+    // second frame must then be dropped whole, or sent whole with error, and
+    // the request's completion must follow its last beat. The first shift at
+    // which the frame is dropped is found first, and the passes then sweep
+    // the shifts around it, so that a change of the abort's latency moves
+    // the sweep with it.
+    localparam int ABORT_SHIFT_LIMIT  = 80;
+    localparam int ABORT_SHIFT_BEFORE = 6;
+    localparam int ABORT_SHIFT_AFTER  = 4;
+    localparam int ABORT_SHIFT_PASSES = 4;
+
+    // One beat moves on a link whose ready is otherwise held low
+    task automatic step_tx_beat(int port);
+        tx_ready_percent[port] = 100;
+        wait_cycles(1);
+        tx_ready_percent[port] = 0;
+    endtask
+
+    task automatic hold_at_last_beat(int port, string what);
+        longint start;
+        start = longint'(cycle);
+        forever begin
+            wait_cycles(1);
+            if (tx_valid[port] === 1'b1 && tx_last[port] === 1'b1) begin
+                break;
+            end
+            if (longint'(cycle) - start > 2000) begin
+                fail($sformatf("%s: no last beat on drive port %0d", what, port));
+                break;
+            end
+            step_tx_beat(port);
+        end
+    endtask
+
+    // One round, which tells whether the second frame was sent
+    task automatic abort_at_shift(int shift, output bit sent);
+        sgdma_scatter_list list;
+        sgdma_transfer     transfer;
+        string             what;
+        int unsigned       started;
+        int unsigned       completed;
+
+        what = $sformatf("abort against a first beat, shift %0d", shift);
+        list = single_element_list(66, 1, 1'b1, 4096, 0);
+        start_tag(list);
+        completed = xdone_count[1];
+        transfer  = send_request(1, 66, 0, 4096);
+        wait_accepted(transfer);
+
+        // First frame held at its last beat, second frame buffered
+        hold_at_last_beat(1, what);
+        wait_cycles(40);
+
+        // Abort, and the last beat taken at the shift
+        started = tx_frame_edges[1].size();
+        fork
+            abort_tag(66);
+            begin
+                @(posedge rp_req);
+                wait_cycles(shift);
+                step_tx_beat(1);
+            end
+        join
+
+        // Drain, then the abort's done entry and the request's completion
+        wait_cycles(20);
+        tx_ready_percent[1] = 100;
+        wait_dones(5000, what);
+        wait_request_done(1, completed + 1, what);
+        tx_ready_percent[1] = 0;
+        wait_cycles(20);
+
+        sent = (tx_frame_edges[1].size() > started);
+        $display("%t %s: second frame %s", $realtime, what, sent ? "sent" : "dropped");
+    endtask
+
+    task automatic run_abort_open_frame();
+        int shift;
+        int boundary;
+        int sends;
+        int races;
+        bit sent;
+        bit sent_before;
+        bit crossed;
+
+        axi_full_rate();
+        links(0, 0, 100);
+        tx_ready_percent[1] = 0;
+
+        // First shift with the second frame dropped
+        boundary = -1;
+        for (shift = 0; shift <= ABORT_SHIFT_LIMIT && boundary < 0; shift++) begin
+            abort_at_shift(shift, sent);
+            if (!sent) begin
+                boundary = shift;
+            end
+        end
+        if (boundary <= 0) begin
+            fail($sformatf("abort against a first beat: no shift from 0 to %0d went from a sent second frame to a dropped one",
+                           ABORT_SHIFT_LIMIT));
+            boundary = ABORT_SHIFT_BEFORE;
+        end
+
+        // Passes around it
+        sends = 0;
+        races = 0;
+        for (int pass = 0; pass < ABORT_SHIFT_PASSES; pass++) begin
+            sent_before = 1'b0;
+            crossed     = 1'b0;
+            for (shift = boundary - ABORT_SHIFT_BEFORE; shift <= boundary + ABORT_SHIFT_AFTER; shift++) begin
+                abort_at_shift(shift, sent);
+                if (sent) begin
+                    sends++;
+                end
+                if (sent_before && !sent) begin
+                    crossed = 1'b1;
+                end
+                sent_before = sent;
+            end
+            if (crossed) begin
+                races++;
+            end
+        end
+        tx_ready_percent[1] = 100;
+        poll_logs();
+        model.check_errors_seen("abort against a first beat");
+        $display("%t abort against a first beat: second frame first dropped at shift %0d, %0d passes over shifts %0d to %0d sent %0d second frames, %0d passes met the race",
+                 $realtime, boundary, ABORT_SHIFT_PASSES, boundary - ABORT_SHIFT_BEFORE,
+                 boundary + ABORT_SHIFT_AFTER, sends, races);
+        if (races < ABORT_SHIFT_PASSES) begin
+            fail($sformatf("abort against a first beat: %0d of %0d passes went from a sent second frame to a dropped one",
+                           races, ABORT_SHIFT_PASSES));
+        end
+    endtask
+
+    // =========================================================================
+    // Tag commands while another port's link is stalled
+    // =========================================================================
+
+    // Not a sign-off run. Tag 40 is outbound on drive port 0, whose link takes
+    // no beat for LINK_STALL_CYCLES, so its first frame waits at the port and
+    // its end and abort wait for it. Ends of tags on other ports must
+    // complete meanwhile, and every COMMAND write must be acknowledged in
+    // time. Tags 48 to 59 are idle on drive ports 2 to 7, and each is ended
+    // and then aborted, so that its abort meets its end in progress or is
+    // refused after its completion.
+    localparam int LINK_STALL_CYCLES  = 30000;
+    localparam int COMMAND_ACK_CYCLES = 200;
+    localparam int OTHER_END_CYCLES   = 4000;
+
+    bit stalled_link_freed;
+
+    // A late write fails the run, and the stalled link is then freed so that
+    // the write can complete and the run go on
+    task automatic command_in_time(int tag, int command, string what);
+        bit [31:0] word;
+        bit [31:0] unused;
+        bit        completed;
+        bit        answered;
+        while (u_register_host.busy) begin
+            @(posedge reg_clk);
+        end
+        if (command == COMMAND_ABORT) begin
+            model.tag_aborted(tag);
+        end
+        word     = command_word(tag, bound_port(tag), 1'b0, 1'b0, command);
+        answered = 1'b0;
+        fork
+            begin
+                u_register_host.access(1'b1, REG_COMMAND, word, unused, completed, 40000);
+                answered = 1'b1;
+            end
+            begin
+                repeat (COMMAND_ACK_CYCLES) begin
+                    @(posedge reg_clk);
+                    if (answered) begin
+                        break;
+                    end
+                end
+                if (!answered) begin
+                    fail($sformatf("%s: COMMAND write %s tag %0d not acknowledged within %0d reg_clk cycles",
+                                   what, (command == COMMAND_ABORT) ? "abort" : "end", tag,
+                                   COMMAND_ACK_CYCLES));
+                    tx_ready_percent[0] = 100;
+                    stalled_link_freed  = 1'b1;
+                end
+            end
+        join
+        if (command == COMMAND_END) begin
+            model.tag_ended(tag);
+        end else begin
+            model.abort_requests(tag);
+        end
+    endtask
+
+    // Done entries of the idle tags, which the model does not predict, are
+    // counted here. An abort refused after its tag's completion is logged.
+    int idle_done_entries[int];
+
+    task automatic read_idle_dones(int limit);
+        bit [31:0] value;
+        bit [31:0] status;
+        longint    start;
+        bit        complete;
+        start = longint'(cycle);
+        forever begin
+            register_read(REG_STATUS, status);
+            while (status[1]) begin
+                register_read(REG_DONE_LOG, value);
+                if (!value[31]) begin
+                    break;
+                end
+                if (idle_done_entries.exists(value[7:0])) begin
+                    idle_done_entries[value[7:0]]++;
+                end else begin
+                    model.done_entry(value);
+                end
+                register_read(REG_STATUS, status);
+            end
+            complete = 1'b1;
+            foreach (idle_done_entries[key]) begin
+                complete &= (idle_done_entries[key] != 0);
+            end
+            if (complete || longint'(cycle) - start > limit) begin
+                break;
+            end
+            wait_cycles(64);
+        end
+    endtask
+
+    task automatic run_command_other_port();
+        sgdma_scatter_list list;
+        sgdma_transfer     transfer;
+        int                others[$];
+        int                tag;
+        longint            ended;
+        longint            start;
+        longint            stall_start;
+        int unsigned       completed;
+
+        axi_full_rate();
+        links(0, 0, 100);
+        tx_ready_percent[0] = 0;
+        stalled_link_freed  = 1'b0;
+
+        // Tag 40 outbound on drive port 0, 41 and 42 idle on drive port 1,
+        // 43 idle on drive port 2
+        list = make_list(40, 0, 1'b1, random_lengths(2, 2000, 3000), 0, 50);
+        start_tag(list);
+        for (int k = 0; k < 3; k++) begin
+            list = single_element_list(41 + k, (k < 2) ? 1 : 2, k < 2, 64, 0);
+            start_tag(list);
+        end
+        others = '{41, 42, 43};
+        completed = xdone_count[0];
+        transfer  = send_request(0, 40, 0, model.tag_list[40].total_length);
+        wait_accepted(transfer);
+        stall_start = longint'(cycle);
+        start       = longint'(cycle);
+        while (tx_valid[0] !== 1'b1 && longint'(cycle) - start < 2000) begin
+            wait_cycles(1);
+        end
+        if (tx_valid[0] !== 1'b1) begin
+            fail("tag 40: no frame waits at drive port 0");
+        end
+        wait_cycles(200);
+
+        // End and abort of tag 40, then ends on the other ports
+        command_in_time(40, COMMAND_END, "end of tag 40");
+        command_in_time(40, COMMAND_ABORT, "abort of tag 40 after its end");
+        foreach (others[i]) begin
+            command_in_time(others[i], COMMAND_END, $sformatf("end of tag %0d", others[i]));
+        end
+        ended = longint'(cycle);
+        forever begin
+            poll_logs();
+            if (!model.done_expected.exists(41) && !model.done_expected.exists(42)
+                && !model.done_expected.exists(43)) begin
+                break;
+            end
+            if (longint'(cycle) - ended > OTHER_END_CYCLES) begin
+                foreach (others[i]) begin
+                    if (model.done_expected.exists(others[i])) begin
+                        fail($sformatf("end of tag %0d on drive port %0d not in the done log within %0d cycles, with drive port 0's link stalled",
+                                       others[i], bound_port(others[i]), OTHER_END_CYCLES));
+                    end
+                end
+                break;
+            end
+            wait_cycles(64);
+        end
+        $display("%t ends on other ports: done log read %0d cycles after the ends were written",
+                 $realtime, longint'(cycle) - ended);
+
+        // Twelve idle tags ended and aborted in turn, done log left unread
+        for (int port = 2; port < PORTS; port++) begin
+            for (int k = 0; k < 2; k++) begin
+                tag  = 48 + 2 * (port - 2) + k;
+                list = single_element_list(tag, port, k == 1, 64, 0);
+                start_tag(list);
+                idle_done_entries[tag] = 0;
+                model.expect_error(CAUSE_TAG_STATE, port, tag, 1'b0);
+            end
+        end
+        foreach (idle_done_entries[key]) begin
+            tag = key;
+            command_in_time(tag, COMMAND_END, $sformatf("end of idle tag %0d", tag));
+            model.done_expected.delete(tag);
+            command_in_time(tag, COMMAND_ABORT, $sformatf("abort of idle tag %0d after its end", tag));
+            model.done_expected.delete(256 + tag);
+        end
+        read_idle_dones(OTHER_END_CYCLES);
+        foreach (idle_done_entries[key]) begin
+            if (idle_done_entries[key] != 1) begin
+                fail($sformatf("idle tag %0d on drive port %0d: %0d done log entries within %0d cycles, expected one",
+                               key, bound_port(key), idle_done_entries[key], OTHER_END_CYCLES));
+            end
+        end
+
+        // Link of drive port 0 freed after the stall
+        while (longint'(cycle) - stall_start < LINK_STALL_CYCLES && !stalled_link_freed) begin
+            wait_cycles(64);
+        end
+        tx_ready_percent[0] = 100;
+        wait_request_done(0, completed + 1, "tag 40 after the stall");
+        wait_dones(5000, "tag 40 after the stall");
+        poll_logs();
+        model.check_errors_seen("tag commands while another port's link is stalled");
+    endtask
+
+    // =========================================================================
+    // MBIST status with a failing SRAM
+    // =========================================================================
+
+    // Not a sign-off run, and only meaningful in the fault case build, whose
+    // probe sticks one cell of slice 2's frame buffer at 1 and checks the
+    // order of done and fail at every engine. The DR is captured as the
+    // integration notes give, and every capture that shows an engine's done
+    // must show that engine's final fail.
+    localparam int          STUCK_ENGINE = 2;
+    localparam logic [4:0]  STUCK_FAILS  = 5'b00100;
+
+    task automatic run_mbist_status_order();
+        logic [63:0] captured;
+        int          tags[$];
+        int          captures;
+        longint      start;
+        string       what;
+
+        what = "failing SRAM";
+        axi_random(80, 8);
+        links(5, 2, 90);
+        wait_cycles(2);
+        if (!mbist_probe_bound) begin
+            fail("failing SRAM: the probe file is not in this build, so no SRAM fails and no order is checked");
+        end
+
+        // Test with one cell stuck
+        mbist_stuck_cell = 1'b1;
+        mbist_start();
+        mbist_wait_hold(what);
+        captures = 0;
+        start    = longint'(cycle);
+        forever begin
+            u_tap.shift_dr(64'h1, 12, captured);
+            captures++;
+            for (int engine = 0; engine < 5; engine++) begin
+                if (captured[1 + engine] === 1'b1 && captured[6 + engine] !== STUCK_FAILS[engine]) begin
+                    fail($sformatf("%s: capture %0d shows engine %0d done with fail %b, expected %b (register %b)",
+                                   what, captures, engine, captured[6 + engine], STUCK_FAILS[engine],
+                                   captured[11:0]));
+                end
+            end
+            if (captured[5:1] === 5'b11111) begin
+                break;
+            end
+            if (longint'(cycle) - start > 20000) begin
+                fail($sformatf("%s: MBIST done bits %b after %0d cycles", what, captured[5:1],
+                               longint'(cycle) - start));
+                break;
+            end
+        end
+        if (captured[10:6] !== STUCK_FAILS || captured[11] !== 1'b1) begin
+            fail($sformatf("%s: MBIST register %b, expected fail bits %b with the hold", what,
+                           captured[11:0], STUCK_FAILS));
+        end
+        if (mbist_done_rises != 5) begin
+            fail($sformatf("%s: the probe saw %0d of 5 engines raise done", what, mbist_done_rises));
+        end
+        $display("%t %s: MBIST done after %0d cycles and %0d captures, register %b", $realtime, what,
+                 longint'(cycle) - start, captures, captured[11:0]);
+        mbist_stuck_cell = 1'b0;
+
+        // rst_n asserted, start cleared, rst_n released
+        assert_core_reset();
+        hold_expected = 1'b0;
+        u_tap.shift_dr(64'h0, 12, captured);
+        at_drive_point();
+        rst_n = 1'b1;
+        wait_cycles(20);
+        mbist_check_released(what);
+
+        poller_on = 1'b1;
+        start_traffic(112, 2, tags);
+        close_phase(tags, 20000, "traffic after MBIST with a failing SRAM");
+    endtask
+
+    // =========================================================================
     // Run selection
     // =========================================================================
 
@@ -3629,6 +4149,11 @@ module sgdma_tb;
             "held_walk":   watchdog_cycles = 5000;
             "discarded_lookup": watchdog_cycles = 5000;
             "discarded_lookup_other_tag": watchdog_cycles = 5000;
+            "mbist_tap_reset": watchdog_cycles = 16000;
+            "mbist_start_cleared": watchdog_cycles = 16000;
+            "abort_open_frame": watchdog_cycles = 120000;
+            "command_other_port": watchdog_cycles = 60000;
+            "mbist_status_order": watchdog_cycles = 16000;
             "release":     watchdog_cycles = 20000;
             "end_abort":   watchdog_cycles = 40000;
             "errors":      watchdog_cycles = 20000;
@@ -3653,6 +4178,11 @@ module sgdma_tb;
             "held_walk":   run_held_walk();
             "discarded_lookup": run_discarded_lookup(1'b0);
             "discarded_lookup_other_tag": run_discarded_lookup(1'b1);
+            "mbist_tap_reset": run_mbist_released(1'b1);
+            "mbist_start_cleared": run_mbist_released(1'b0);
+            "abort_open_frame": run_abort_open_frame();
+            "command_other_port": run_command_other_port();
+            "mbist_status_order": run_mbist_status_order();
             "end_abort":   run_end_abort();
             "errors":      run_errors();
             "reset_core":  run_reset_core();
