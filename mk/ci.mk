@@ -64,5 +64,5 @@ check-own-bad-cases: check-utilization-test check-supply-em-test check-supply-ir
 # Everything at a landing
 # ------------------------------------------------------------------------------
 
-test: check-function ci equivalence check-early check-floorplan check-floorplan-test check-own-bad-cases mutant-proofs fault-ports
+test: check-function ci equivalence check-early check-floorplan check-floorplan-test check-own-bad-cases mutant-proofs fault-ports design-faults
 	@echo "9 passed, 0 failed"
