@@ -26,7 +26,9 @@ clean rebuild, as failures of its make rules and own checks, S24 by
 reading the top's worst path stage by stage in both timers, S25 by a
 bench case written for a weakness found by reading the RTL, and S26 by the
 top's flat checks on a new slice's views. S27 was found by tracing the
-design's ports with each protocol fault planted. Every fix is now part of the Planet-SGDMA
+design's ports with each protocol fault planted, S28, S30 and S31 by
+simulation of the top at tracker depth 8, and S29 by reading the MBIST
+status crossing. Every fix is now part of the Planet-SGDMA
 specification or of the flow.
 
 The table below gives each failing case, its severity, the fix, and the run
@@ -212,16 +214,35 @@ S25   The inbound mapper presents the lookup    serious   The mapper presents no
       frame's, and the AXI write channel then             waiting mapper. Changed after the
       stalls on a request of 0 bytes.                     freeze (section 9.7 of the
                                                           specification), after release 1.0.
-S26   The top's tree matched its registers to  minor     After the tree, the slices' clocks are    ``make check-clock-spread``,
+S26   The top's tree matched its registers to   minor     After the tree, the slices' clocks are    ``make check-clock-spread``,
       each slice view's latest register, so a             balanced against the top's registers on   runs top-12 and top-13
       change of 30 ps in the views moved the              global-route estimates, at the middles
       top's registers 0.4 ns and failed flat              of their arrival ranges.
       skew and shift hold (run top-11).
-S27   The specification held that the faults   minor     Section 11 states that the P4 fault       ``make fault-ports``
+S27   The specification held that the faults    minor     Section 11 states that the P4 fault       ``make fault-ports``
       of P2, P4 and P12 change nothing at the             moves its tag's done log entry, in an
       ports. Traced at every port, the P4                 order that the interface leaves free,
       fault moved its tag's done log entry                and the port traces check it.
       ahead of another slice's abort.
+S28   An MBIST engine ended its core's hold     serious   An engine that has left its wait for      test=mbist, make design-fault-
+      when start fell, so trst_n, Test-Logic-             idle keeps the hold until rst_n. Changed  mbist-tap-reset and design-
+      Reset or a DR update clearing start                 after release 1.0.                        fault-mbist-start-cleared
+      resumed held frames on SRAMs that the
+      test had overwritten, and a frame left
+      with wrong data and no dpN_tx_error.
+S29   An engine raised done and fail on one     serious   Done rises 16 clk cycles after fail is    make design-fault-mbist-
+      clk edge, and they cross into tck on                final, more than the crossing's 20 ns     status-order
+      separate bits, so a capture could show              bound plus two tck periods.
+      done without fail and pass a failing
+      SRAM.
+S30   An abort in the cycle in which the port   serious   The beat taken in that cycle counts as    make design-fault-abort-open-
+      took a frame's first beat dropped the               sent, so the frame ends with all its      frame, frame check in every
+      rest of the frame, so the link was left             beats and dpN_tx_error.                   run
+      inside a frame.
+S31   An end or abort for a port whose link     serious   Commands wait in a 16-entry table by tag  make design-fault-command-
+      stalled held every later command of                 and go to a port only once it has         other-port
+      every port, and with 16 queued a COMMAND            acknowledged its last one.
+      write got no rp_ack.
 ====  ========================================  ========  ========================================  ==============================
 
 The capture mode of S5 is timed in both levels' sign-off runs and flat by
