@@ -952,6 +952,10 @@ for that walk, and the walk's result was taken as that frame's. The mapper
 now presents no lookup for a discarded frame. Synthesis of the slice then
 gives 27,114 cells (520,694 um2).
 
+The changes for review findings S28 to S31 give the slice 27,138 cells
+(520,774 um2) and the top 27,298 cells of its own (10,872 flops,
+695,401 um2). Both keep their outlines.
+
 10 Power
 ========
 
