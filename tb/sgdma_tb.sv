@@ -2852,6 +2852,7 @@ module sgdma_tb;
         bit                completed;
         bit                command_done;
         int                tags[$];
+        int                aborted[$];
         bit [11:0]         unlisted[$];
 
         axi_random(90, 4);
@@ -3136,6 +3137,81 @@ module sgdma_tb;
             end
         join
         wait_dones(20000, "four ends on one slice");
+        register_write(REG_IRQ_STATUS, 32'h3);
+
+        // Sixteen tags from 128 on drive port 0, whose link is stalled. The
+        // end of tag 128 waits for its request in progress, so later commands
+        // wait in the top, accepted in order: ends of tags 129 to 142, aborts
+        // of four of the fifteen ending tags, tag 128's last, and the end of
+        // tag 143. An abort is taken with fifteen tags outstanding and
+        // refused with sixteen.
+        tx_ready_percent[0] = 0;
+        tags.delete();
+        list = make_list(128, 0, 1'b1, random_lengths(2, 600, 900), 0, 50);
+        start_tag(list);
+        tags.push_back(128);
+        for (int tag = 129; tag < 144; tag++) begin
+            list = single_element_list(tag, 0, tag[0], 64, 0);
+            start_tag(list);
+            tags.push_back(tag);
+        end
+        aborted = '{131, 141, 142, 128};
+        begin
+            sgdma_transfer transfer;
+            int unsigned   requests;
+            longint        start;
+
+            requests = xdone_count[0];
+            transfer = send_request(0, 128, 0, model.tag_list[128].total_length);
+            wait_accepted(transfer);
+            start = longint'(cycle);
+            while (tx_valid[0] !== 1'b1 && longint'(cycle) - start < 2000) begin
+                wait_cycles(1);
+            end
+            if (tx_valid[0] !== 1'b1) begin
+                fail("tag 128: no frame waits at drive port 0");
+            end
+            wait_cycles(100);
+
+            // Commands accepted at once while the port is stalled
+            for (int i = 0; i < 15; i++) begin
+                command_in_time(tags[i], COMMAND_END,
+                                $sformatf("end of tag %0d behind a stalled link", tags[i]));
+            end
+            foreach (aborted[i]) begin
+                command_in_time(aborted[i], COMMAND_ABORT,
+                                $sformatf("abort of tag %0d after its end", aborted[i]));
+            end
+            command_in_time(143, COMMAND_END, "end of tag 143 behind a stalled link");
+            register_expect_masked(REG_STATUS, 32'h8, 32'hA,
+                                   "STATUS with sixteen tags waiting on one port");
+            refused_command(command_word(143, 0, 1'b0, 1'b0, COMMAND_ABORT),
+                            "abort after an end with sixteen tags outstanding");
+            expect_error_entry(CAUSE_TAG_STATE, 0, 143,
+                               "abort after an end with sixteen tags outstanding");
+            foreach (tags[i]) begin
+                bit aborting;
+                aborting = 1'b0;
+                foreach (aborted[k]) begin
+                    aborting |= (aborted[k] == tags[i]);
+                end
+                register_expect_masked(REG_TAG_BASE + 12'(4 * tags[i]),
+                                       tag_state_word(1, 1, aborting, 0, 0, 0), 32'h7,
+                                       $sformatf("TAG_STATE of tag %0d waiting on drive port 0", tags[i]));
+            end
+
+            // Link freed: one done entry per tag, marked aborted where an
+            // abort followed, and every tag cleared
+            tx_ready_percent[0] = 100;
+            wait_request_done(0, requests + 1, "tag 128 after the stall");
+        end
+        wait_dones(5000, "sixteen tags on one stalled port");
+        foreach (tags[i]) begin
+            register_expect_masked(REG_TAG_BASE + 12'(4 * tags[i]), 32'h0, 32'h7,
+                                   $sformatf("TAG_STATE of tag %0d after its done entry", tags[i]));
+        end
+        register_expect(REG_DONE_LOG, 32'h0, "DONE_LOG after one entry per tag of the stalled port");
+        register_expect_masked(REG_STATUS, 32'h0, 32'hA, "STATUS after the sixteen tags completed");
         register_write(REG_IRQ_STATUS, 32'h3);
     endtask
 
