@@ -158,3 +158,49 @@ path, from ``check_tag`` into the error log registers, was there before.
 After layout the flow's final report reads the top at +0.424 ns setup and
 +0.077 ns hold, and sign-off's slack check reads +0.411 / +0.093 ns (run
 top-15, slack and electrical checks alone, before the whole run).
+
+5 Mutants
+=========
+
+The sign-off mutant check of the top (``signoff run signoff/sgdma_top.toml
+--only lock,design,bench,coverage,mutants``, as ``make check-function``
+runs it) on the fixed RTL first caught 26 of 30 mutants and 18 of 20 in
+control logic. Three survivors were new, all in the command table:
+
+=====  ==============================================  ==========================
+No.    Mutant                                          Answer
+=====  ==============================================  ==========================
+1      ``entry_tag`` of entry 14, bit 7 stuck at 0     Killed by the new phase
+                                                       of the ``registers`` run
+96     entry 13's fields loaded by every command       Killed by the same phase
+       pushed elsewhere (``entry_new[13]`` inverted)
+10     ``after_last[15]`` of the command arbiter       Survives, see below
+       inverted
+=====  ==============================================  ==========================
+
+No sign-off run had more than a few table entries in use at once. The
+``registers`` run now stalls drive port 0 with a frame of tag 128 waiting,
+ends tag 128, ends tags 129 to 143 and aborts four of them, so that all 16
+entries are in use and entry 14 holds tag 128's abort. It requires every
+COMMAND write to be answered within 200 ``reg_clk`` cycles, the refusal of
+a seventeenth, and one done log entry for each tag, with the right aborted
+bit, once the link moves. On mutant 1 the abort of tag 128 never completes,
+and on mutant 96 the end of tag 143 is not answered, in both cases at seeds
+1, 2 and 3. The run passes on the RTL at the same seeds and in Verilator at
+seed 1, in 13,702 cycles at seed 1 (10,052 before).
+
+Mutant 10 leaves the grant one-hot and among the requesting entries, since
+the arbiter takes the lowest request of the masked set or, if that set is
+empty, of all requests. It changes only which waiting entry is chosen
+first, so only the order in which commands of different tags reach their
+ports, and a chosen entry's port is busy until its acknowledge, so no entry
+can win twice in a row over another that waits. The interface leaves the
+order of done log entries of different tags free. It stays a survivor
+within the bar.
+
+With the new phase the check caught 27 of 30 and 19 of 20. The other three
+survivors are those of release 1.0 at shifted numbers: the frame
+splitter's discard flag of slot 1 (changes no port), the memory test
+engine's ``second_op`` in ENABLE (proved equal, ``make mutant-proofs``) and
+``ack_effective`` stuck at 1 (changes no port), answered in
+``bench_survivors_and_rules.rst``.
