@@ -180,10 +180,11 @@ No.    Mutant                                          Answer
 
 No sign-off run had more than a few table entries in use at once. The
 ``registers`` run now stalls drive port 0 with a frame of tag 128 waiting,
-ends tag 128, ends tags 129 to 143 and aborts four of them, so that all 16
-entries are in use and entry 14 holds tag 128's abort. It requires every
-COMMAND write to be answered within 200 ``reg_clk`` cycles, the refusal of
-a seventeenth, and one done log entry for each tag, with the right aborted
+ends tag 128 and then tags 129 to 143, and aborts tags 131, 141, 142 and
+128 after their ends, so that all 16 entries are in use and entry 14 holds
+tag 128's abort. It requires every COMMAND write to be answered within 200
+``reg_clk`` cycles, the refusal of an abort of tag 143 while 16 tags are
+outstanding, and one done log entry for each tag, with the right aborted
 bit, once the link moves. On mutant 1 the abort of tag 128 never completes,
 and on mutant 96 the end of tag 143 is not answered, in both cases at seeds
 1, 2 and 3. The run passes on the RTL at the same seeds and in Verilator at
