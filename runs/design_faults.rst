@@ -12,7 +12,7 @@ Four faults of the RTL were found after release 1.0, three in simulation of
 crossing. They are review findings S28 to S31. All four were mended in one
 change of the RTL (commit 1a49832), with no change of the constraints, and
 both levels were laid out again from a clean checkout (runs slice-20 and
-top-15, ``rebuild_c1835d9.rst``).
+top-15, ``release_1_1.rst``).
 
 1 Causes
 ========

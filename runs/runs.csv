@@ -50,5 +50,5 @@ top-12,sgdma_top,8_route,0.279,0.000,0.124,18531,0,,top-10 flow with the slices'
 top-13,sgdma_top,8_route,0.104,0.000,0.103,21906,0,,top-12 flow on slice-18's views (14 balance buffers); flat skew 0.418 ns and flat shift hold +0.099 ns; sign-off slack +0.379/+0.057 ns; electrical and clocks pass (those checks alone)
 slice-19,sgdma_slice,8_route,0.229,0.000,0.103,0,0,,current flow with the inbound mapper fix (review S25) and the reset-free registers' tie left to the design repair; final report +0.268 ns setup; sign-off +0.269/+0.093 ns and electrical pass (slack and electrical checks alone); own flat; clock spread and utilization checks pass
 top-14,sgdma_top,8_route,0.200,0.000,0.130,21681,0,,current flow on slice-19's views with the slices' clocks balanced (9 buffers); final report +0.247 ns setup; sign-off +0.247/+0.071 ns and electrical pass (slack and electrical checks alone); flat skew 0.385 ns; flat func +0.200/+0.103 ns and shift hold +0.103 ns
-slice-20,sgdma_slice,8_route,0.181,0.000,0.110,0,0,,current flow on the RTL with review S28 to S31 mended (MBIST hold and done; abort of a frame's first beat); final report +0.266/+0.080 ns; sign-off +0.267/+0.099 ns and electrical pass; clean rebuild of commit c1835d9
-top-15,sgdma_top,8_route,0.370,0.000,0.119,22682,0,,current flow on slice-20's views with the per-port command table (review S31); final report +0.424/+0.077 ns; sign-off slack +0.411/+0.093 ns and electrical pass (those checks alone); clean rebuild of commit c1835d9
+slice-20,sgdma_slice,8_route,0.181,0.000,0.110,0,0,,current flow on the RTL with review S28 to S31 mended (MBIST hold and done; abort of a frame's first beat); final report +0.266/+0.080 ns; sign-off +0.267/+0.099 ns and electrical pass; SIGNOFF PASS 29 checks and --release 30 in the release 1.1 rebuild (commit c1835d9)
+top-15,sgdma_top,8_route,0.370,0.000,0.119,22682,0,,current flow on slice-20's views with the per-port command table (review S31); final report +0.424/+0.077 ns; sign-off +0.411/+0.093 ns; SIGNOFF PASS 30 checks in the release 1.1 rebuild (commit c1835d9)

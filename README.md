@@ -14,64 +14,85 @@ the register port, the TAP and MBIST. It places one hardened slice,
 tracker, frame buffers in four two-port SRAMs, a frame splitter and byte
 realigners. The design has 19 SRAMs.
 
-![Routed top, run top-14](runs/sgdma_top_routed.png)
+![Routed top, run top-15](runs/sgdma_top_routed.png)
 
-The routed top (run top-14, from the clean rebuild of commit b282706, 8 um
-a pixel): the spine with the three context SRAMs against its west edge,
-and the four slices stacked east of it, slices 2 and 3 mirrored so that
-every slice's host pins face the centre.
+The routed top (run top-15, from the clean rebuild of release 1.1, 8 um a
+pixel): the spine with the three context SRAMs against its west edge, and
+the four slices stacked east of it, slices 2 and 3 mirrored so that every
+slice's host pins face the centre.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 39616cf, tagged `v1.0`. Its figures come from one
-`make signoff THREADS=8` on a clean checkout of that commit with an empty
-build folder (`runs/release_1_0.rst`). The layouts came out as runs
-slice-17 and top-10.
+Release 1.1 is commit c1835d9, tagged `v1.1`. Its figures come from a
+clean checkout of that commit with an empty build folder
+(`runs/release_1_1.rst`), in which `make signoff THREADS=8` built both
+levels and ran the slice's sign-off and the own checks. The top's run was
+started by hand with the same command as soon as the slice's had passed,
+beside the strict antenna check, and make was stopped so that it would not
+start it a second time (the record gives the reason and what that changed).
+The layouts came out as runs slice-20 and top-15.
 
-Both levels are signed off. The release's rebuild ended `SIGNOFF PASS`
-at `sgdma_slice` (29 checks) and at `sgdma_top` (30 checks) with
+Both levels are signed off. The rebuild ended `SIGNOFF PASS` at
+`sgdma_slice` (29 checks) and at `sgdma_top` (30 checks) with
 `--record`, every own check passed, and the slice's `--release` run passed
-too (30 checks). The top's `--release` run has not been run yet, and the
-release carries one known fault of the inbound mapper (S25, below), fixed
-in the RTL since.
+too (30 checks). The top's `--release` run has not been run.
+
+Release 1.1 mends five faults of release 1.0's RTL, the design review's
+findings S25 and S28 to S31 (`runs/discarded_lookup_fix.rst`,
+`runs/design_faults.rst`):
+
+* The inbound mapper presents no lookup for a frame discarded in that
+  cycle, so the walk's result can no longer be taken for the next frame
+  (S25).
+* An MBIST engine that has begun its test keeps its part of the core held
+  until `rst_n`, whatever the start level does, so no held frame resumes on
+  the SRAMs that the test overwrote (S28).
+* An engine raises done 16 `clk` cycles after its fail bit is final, so a
+  TAP capture that shows done also shows fail (S29).
+* An outbound frame whose first beat leaves in the cycle of its tag's
+  abort ends with all its beats, `dpN_tx_last` and `dpN_tx_error` (S30).
+* Each drive port takes one end or abort at a time from a table of 16 in
+  the top, so a port whose link stalls delays only its own commands and a
+  COMMAND write never waits for a port (S31).
+
+Release 1.0 (commit 39616cf, tagged `v1.0`, `runs/release_1_0.rst`) is
+the previous release with both levels signed off.
 
 ## Targets and results
 
-The table gives each target of the specification against the release's
-clean rebuild and against the clean rebuild of commit b282706, the current
-design, in which the top's sign-off run was not made
-(`runs/rebuild_b282706.rst`). Sign-off figures are from each rebuild's
-`--record` run (`runs/signoff.csv` holds the release's top and the
-current slice), the others from the own checks of the same run unless the
-row says otherwise.
+The table gives each target of the specification against the clean
+rebuilds of the two releases. Sign-off figures are from each rebuild's
+`--record` run (`runs/signoff.csv` holds release 1.1's), the others from
+the own checks of the same run unless the row says otherwise. Cell counts
+are synthesis's logic cells.
 
-| Target | Limit | Release 1.0 (runs slice-17 and top-10) | Commit b282706 (runs slice-19 and top-14) |
+| Target | Limit | Release 1.0 (runs slice-17 and top-10) | Release 1.1 (runs slice-20 and top-15) |
 |---|---|---|---|
-| Slice cells (synthesis) | 34,000 (17,000 planned) | 27,105 | 27,524 |
-| Top cells of its own (synthesis) | 28,000 (14,000 planned) | 25,903 | not judged (the top's run was not made) |
+| Slice cells (synthesis) | 34,000 (17,000 planned) | 27,105 | 27,138 |
+| Top cells of its own (synthesis) | 28,000 (14,000 planned) | 25,903 | 27,298 |
 | Tracker depth per port | 8 to 20 | 8 | 8 |
 | Slice utilization at floorplan | 50% | 49.9% | 50.0% |
 | Slice outline | about 2:1 | 1,013.3 x 2,022.3 um (2,049,156 um2) | the same |
 | Top die | column of four slices | 1,893.1 x 8,161.0 um (15,449,790 um2) | the same |
-| Setup and hold, every mode and corner | no negative slack | slice +0.149 / +0.101 ns; top +0.349 / +0.083 ns | slice +0.269 / +0.093 ns; top not judged |
-| Flat timing across the hierarchy | no negative slack | top func +0.159 ns setup, +0.074 ns hold; shift hold +0.033 ns | top func +0.200 ns setup, +0.103 ns hold; shift hold +0.103 ns |
-| Clock insertion, flat | 5.1 ns | 3.632 ns | 3.563 ns |
-| Clock skew across all slices, flat | 0.6 ns | 0.302 ns over the slices' registers, 0.454 ns with the top's own | 0.356 ns over the slices' registers, 0.385 ns with the top's own |
-| Static IR drop at 1.25 times, per level | 1.0% | slice 0.18% / 0.15%, top 0.56% / 0.60% (VDD / VSS) | slice 0.12% / 0.11%, top 0.58% / 0.60% |
-| Static IR drop at 1.25 times, both levels | 2% | 0.74% / 0.74% | 0.70% / 0.71% |
-| Supply EM, worst segment | 0.35 of the LEF DC limit at 1.25 times | slice 0.57 / 0.58, top 0.42 / 0.41 of the limit (VDD / VSS) | slice 0.43 / 0.42, top 0.43 / 0.42 of the limit |
-| DRC and LVS | clean | clean at both levels (the kit's main rules; LVS of the top with the slice as a checked block) | slice clean; the top's not run by sign-off. On top-14 the main rules and four of six parts of extra rules are clean; two extra parts did not end, and 13 density rules fail for lack of fill |
+| Setup and hold, every mode and corner | no negative slack | slice +0.149 / +0.101 ns; top +0.349 / +0.083 ns | slice +0.267 / +0.099 ns; top +0.411 / +0.093 ns |
+| Flat timing across the hierarchy | no negative slack | top func +0.159 ns setup, +0.074 ns hold; shift hold +0.033 ns | top func +0.181 ns setup, +0.110 ns hold; shift hold +0.082 ns |
+| Clock insertion, flat | 5.1 ns | 3.632 ns | 3.677 ns |
+| Clock skew across all slices, flat | 0.6 ns | 0.302 ns over the slices' registers, 0.454 ns with the top's own | 0.402 ns over all 37,431 registers, 0.301 ns over the top's own |
+| Static IR drop at 1.25 times, per level | 1.0% | slice 0.18% / 0.15%, top 0.56% / 0.60% (VDD / VSS) | slice 0.12% / 0.10%, top 0.55% / 0.58% |
+| Static IR drop at 1.25 times, both levels | 2% | 0.74% / 0.74% | 0.66% / 0.68% |
+| Supply EM, worst segment | 0.35 of the LEF DC limit at 1.25 times | slice 0.57 / 0.58, top 0.42 / 0.41 of the limit (VDD / VSS) | slice 0.39 / 0.37, top 0.32 / 0.41 of the limit |
+| DRC and LVS | clean | clean at both levels (the kit's main rules; LVS of the top with the slice as a checked block) | clean at both levels (the kit's main rules; LVS of the top with the slice as a checked block) |
 | Inbound rate, one slice | 91% or more | 99.2% | 99.2% |
 | Outbound rate, one slice | 91% or more | 98.5% | 98.5% |
 | Header to first host request | 12 cycles or fewer | 11 | 11 |
 | Peak workload, aggregate AXI rate | | 32.65 Gb/s | 32.65 Gb/s |
-| Bench runs passing on the RTL and both netlists | 12 of 12 | 12 of 12 at both levels, from three random starts and from all ones (`runs/release_1_0.rst`) | slice: every run passes on the RTL and both netlists, from three random starts and from all ones |
-| Coverage, lines and branches | 90% | slice 98.8% / 97.7%, top 98.8% / 98.0% | slice 98.8% / 97.7% |
-| Mutants caught, all and control | 85%, 70% | slice 27 of 30 / 19 of 20, top 26 of 30 / 19 of 20 | slice 27 of 30 / 19 of 20 |
-| Scan chains shift | every chain | 20 chains: the top's four of 2,698 cells, the slices' sixteen of 1,668 or 1,669 | the same 20 chains |
+| Bench runs passing on the RTL and both netlists | 12 of 12 | 12 of 12 at both levels, from three random starts and from all ones (`runs/release_1_0.rst`) | 12 of 12 at both levels, on the synthesized and final netlists, from three random starts and from all ones |
+| Coverage, lines and branches | 90% | slice 98.8% / 97.7%, top 98.8% / 98.0% | slice 99.0% / 97.9%, top 98.9% / 98.0% |
+| Mutants caught, all and control | 85%, 70% | slice 27 of 30 / 19 of 20, top 26 of 30 / 19 of 20 | slice 27 of 30 / 19 of 20, top 26 of 30 / 18 of 20 in the release run, 27 of 30 / 19 of 20 with the bench since (CI) |
+| Scan chains shift | every chain | 20 chains: the top's four of 2,698 cells, the slices' sixteen of 1,668 or 1,669 | 20 chains: the top's four of 2,718 cells, the slices' sixteen of 1,668 or 1,671 |
 | Control outputs known after reset | every output | 25 slice and 65 top outputs | 25 slice and 65 top outputs |
-| Protocol models | pass | 7 configurations pass and every rule variant fails as expected (`make model`, not run in the rebuild) | 7 configurations pass and every rule variant fails as expected (`make model`, 29 min) |
-| Protocol rules caught when broken | P2, P3, P4, P12 | 4 of 4 on assertions inside the RTL; P3 also at the ports (faults run, not in the rebuild) | 4 of 4 on assertions inside the RTL; P3 and P4 change the ports, P3 caught there (`make fault-ports`); faults run 7 of 7 |
+| Protocol models | pass | 7 configurations pass and every rule variant fails as expected (`make model`, not run in the rebuild) | not run in the rebuild; the models are unchanged since `make model` passed on commit b282706 (`runs/rebuild_b282706.rst`) |
+| Protocol rules caught when broken | P2, P3, P4, P12 | 4 of 4 on assertions inside the RTL; P3 also at the ports (faults run, not in the rebuild) | 4 of 4 on assertions inside the RTL; P3 and P4 change the ports, P3 caught there (`make fault-ports`); the faults configuration was not run on this release |
 
 The EM ratio is that of the worst supply segment's current density, at
 1.25 times the workload's power, to the specification's 0.35 of the
@@ -79,54 +100,32 @@ technology LEF's DC limit.
 
 ## Open items
 
-The items below are open in release 1.0. `signoff/pending` lists those
+The items below are open in release 1.1. `signoff/pending` lists those
 of the current commit with their reasons.
 
 | Item | State |
 |---|---|
-| Frame discarded at its lookup (design review S25) | In release 1.0 a frame discarded in the cycle in which the inbound mapper presents a lookup for it still has that lookup walked, and the walk's result can be taken for the next frame. The slice then asks for a host write of 0 bytes and the AXI write channel stalls. The RTL of the current commit fixes it (below); release 1.0 keeps it until the next rebuild. |
-| Top's sign-off of the current design | The clean rebuild of commit b282706 signed off the slice (`--record` and `--release`) and passed every own check, but the top's run was not made: on the machine of that rebuild, about twice as slow as release 1.0's, it would take about 6 hours, most of it in the sign-off command's clocks check, and could not end within the working day (`runs/rebuild_b282706.rst`). |
-| Top's `--release` run | Not yet run. It takes about as long as the top's whole run (about three hours on release 1.0's machine). |
+| Top's `--release` run | Not yet run on any release. It takes about as long as the top's whole run (about three hours). The slice's passed on release 1.1. |
 | Protocol rules P2, P4 and P12 | Broken, they are caught only by assertions inside the RTL, which gate-level simulation lacks. Traced at all 233 ports of the top (`make fault-ports`), P2 and P12 change nothing, and P4 changes only the order of two done log entries, which the interface leaves free (`runs/fault_ports.rst`). |
-| Placed slice utilization | 53.1% in release 1.0, 0.1 point over the floorplan check's window of 50% +/- 3. The current commit places the slice at 52.6% (CI's floorplan check). |
+| Faults configuration | `signoff/sgdma_slice_faults.toml` passed 7 of 7 on commit b282706 and was not run on release 1.1. |
+| Weaknesses of the directed cases | The cases of S28 to S31 leave parts unjudged, among them a TAP reset through `tms`, a failing SRAM in the top's engine and an abort joining its tag's queued end on more than one port (`runs/design_faults.rst`, section 3). |
+| Bench run `reorder` at seed 3 | It fails with `tag 3 spanned at most 7 elements, short of the limit of 8`: at that seed the random traffic does not reach the reorder limit. Sign-off runs the bench at seed 1. |
 | Top's extra DRC rules and density | On the top's GDS of run top-14 the main rules and four of the six parts of extra rules ran clean; the front-end extra rules and the latch-up rules LU.c and LU.c1 did not end within the working day. The slice's extra rules pass. 12 density rules fail on the slice and 13 on the top for lack of fill, which the chip must add (`runs/decks_beyond_release.rst`, `doc/integration.rst`, section 7). |
 
-## Since release 1.0
+Release 1.0 carries the five faults that release 1.1 mends, and its placed
+slice utilization of 53.1% lay 0.1 point over the floorplan check's window
+of 50% +/- 3; release 1.1 places the slice at 52.6%.
 
-The commits after the release change the flow, the bench and one line of
-the RTL. Their clean rebuild, of commit b282706, signed off the slice and
-passed every own check; the top's sign-off run was not made
-(`runs/rebuild_b282706.rst`):
+## Since release 1.1
 
-* The inbound mapper presents no lookup for a frame discarded in that
-  cycle, which closes design review S25. The case `make discarded-lookup`
-  and a variant with the next frame on another tag pass, the bench and
-  mutant figures are unchanged, and synthesis gives the slice 27,114 cells
-  (`runs/discarded_lookup_fix.rst`).
-* The final reports take OpenROAD's extraction, as sign-off does, and read
-  the parasitics before the constraints. The flow's last slack now lies
-  within 9 ps of sign-off's at every mode and corner of both levels, where
-  the top's functional setup had read 190 ps low
-  (`runs/flow_signoff_extraction.rst`).
-* The top's clock tree balances the slices against the top's registers
-  after it is built, and the reset-free registers' tie is left to the
-  design repair. The slice places at 52.8% (run slice-18), and the top on
-  its views (run top-13) passes the flat skew and shift hold checks and
-  sign-off's slack, electrical and clocks checks (`runs/top_clock_balance.rst`).
-* The layouts of the current commit (runs slice-19 and top-14) pass
-  sign-off's slack and electrical checks (slice +0.269 / +0.093 ns, top
-  +0.247 / +0.071 ns), where the flow's final report reads the same setup
-  within 1 ps, and the own flat timing, clock spread and utilization
-  checks (flat skew 0.385 ns, flat shift hold +0.103 ns).
-* The bench sees its port-5 read-error and walk-turns checks fail on
-  planted faults, plants rule P7 at the bench's tracker depth, marks an
-  aborted tag from the start of the abort's register write, and carries
-  the case of the discarded lookup (`runs/bench_faults_and_discarded_lookup.rst`).
-* `make fault-ports` plants the faults of rules P2, P3, P4 and P12 in the
-  RTL and compares every port of the top, cycle by cycle, with a run
-  without the fault. P3 and P4 show at the ports, P2 and P12 do not; P4
-  only reorders two done log entries, which the interface allows, so the
-  specification's section 11 is corrected (`runs/fault_ports.rst`).
+The commits after the release change neither the RTL nor the layout. They
+add to the bench the directed cases of S28 to S31 (`make design-faults`,
+in `make test`), a check in the link-port model that fails a request
+completed while one of its frames is open, and a phase of the `registers`
+run with all 16 entries of the command table in use, which catches two
+mutants that had survived (`runs/design_faults.rst`, section 5). With
+them the top's mutant check catches 27 of 30 and 19 of 20 in CI. The
+release's sign-off bench ran without these changes.
 
 ## Building and testing
 
@@ -139,8 +138,9 @@ checks on the RTL, the slice flow through placement with the flow's own
 checks, equivalence of the placed slice against the RTL, early sign-off of
 both levels, the floorplan check with its bad case, the own layout checks
 on their bad cases, and the proofs of the mutants that change no port
-(`make mutant-proofs`), and the port traces of the protocol faults
-(`make fault-ports`). The floorplan check must fail on exactly the items
+(`make mutant-proofs`), the port traces of the protocol faults
+(`make fault-ports`), and the directed cases of review findings S28 to S31
+(`make design-faults`). The floorplan check must fail on exactly the items
 listed in `tests/listed_misses/floorplan.txt`, which is now empty.
 
 `make signoff` builds both levels from the checkout to GDS, runs the
@@ -150,10 +150,11 @@ timing of every mode at both corners, clock insertion and skew,
 utilization, supply current density and static drop, and the strict
 antenna check of the top's merged GDS), and then, once the slice's run has
 passed, the top's run alone, all with `--record`. Each step's time and
-peak memory go to `build/signoff-status/steps.csv`. The release's rebuild
-took 4 h 07 min on 15 cores (`runs/release_1_0.rst`); on a machine of 15
-cores at 2.0 GHz every step took about twice as long, and the whole run
-would take about 9 hours (`runs/rebuild_b282706.rst`). The top's DRC needs
+peak memory go to `build/signoff-status/steps.csv`. Release 1.0's rebuild
+took 4 h 07 min on 15 cores (`runs/release_1_0.rst`), release 1.1's
+3 h 40 min with the top's run started beside the strict antenna check
+(`runs/release_1_1.rst`); on a machine of 15 cores at 2.0 GHz every step
+took about twice as long (`runs/rebuild_b282706.rst`). The top's DRC needs
 about 30 GB, so nothing large should run beside the top's run.
 `make signoff SIGNOFF_FLAGS=--release` runs the release bars instead.
 
