@@ -19,16 +19,30 @@ the SAS link layers on its east side. What is seen at the ports and
 registers is given in Planet-SGDMA interface, and the floorplan and budgets
 in Planet-SGDMA specification.
 
+The current release is release 1.1, commit c1835d9. A clean rebuild of
+that commit, which this document calls the release 1.1 rebuild, laid out
+both levels as runs slice-20 and top-15. Both levels passed their whole
+sign-off record runs (``SIGNOFF PASS``, 29 checks at the slice and 30 at
+the top), the slice also its release run (``SIGNOFF PASS``, 30 checks),
+and every own check passed at both levels (``runs/release_1_1.rst``). The
+top's release run has not been run on any release (section 7.3).
+
 Release 1.0 is commit 39616cf. One ``make signoff`` from a clean checkout
 of that commit rebuilt both levels as runs slice-17 and top-10, which this
-document calls the release 1.0 rebuild. The slice passed its whole
-sign-off record run (``SIGNOFF PASS``, 29 checks) and its release run
-(``SIGNOFF PASS``, 30 checks), and every own check passed at both levels.
-The top passed its whole sign-off record run in the same rebuild
-(``SIGNOFF PASS``, 30 checks), so both levels are signed off. The top's
-release run has not been run (section 7.3). Every figure below names the run
-or check that made it. "Own check" means one of the project's own checks
-that ``make signoff`` runs beside sign-off.
+document calls the release 1.0 rebuild, and signed off both levels in the
+same way. Release 1.1 keeps release 1.0's floorplan, supply grid and
+constraints: the outlines, placements, blocked layers and supply taps of
+section 1 are the same in both releases, as the final layouts of runs
+slice-20 and top-15 show. The pin positions of section 1.2, the bench runs
+of sections 3.3 and 5.5 and the main DRC, LVS and antenna results of
+section 7.2 are release 1.1's. Every other figure that names run slice-17
+or top-10, or the release 1.0 rebuild, is still release 1.0's, in
+particular the insertion delays, budgets, slack, power, drop, current
+density and scan chain lengths of sections 2 to 6; release 1.1's own
+figures for these are in its run record (``runs/release_1_1.rst``).
+Every figure below names the run or check that made it. "Own check" means
+one of the project's own checks that ``make signoff`` runs beside
+sign-off.
 
 1.1 Outlines and layers
 -----------------------
@@ -65,26 +79,34 @@ Instance                            Drive ports     Origin (um)           Orient
 1.2 Pin edges
 -------------
 
-All signal pins of the top lie on three edges, as the hand-off abstract of
-run top-10 gives them. The spans below are measured from the south edge for
-the west and east edges, and from the west edge for the south edge. Pins on
-Metal3 are 0.72 x 0.20 um, pins on Metal2 0.20 x 0.72 um, at a pitch of
-0.84 um or more.
+All signal pins of the top lie on three edges, as the final layout of run
+top-15 (release 1.1) gives them. The spans below are measured from the
+south edge for the west and east edges, and from the west edge for the
+south edge, and run from the first pin's lower or left edge to the last
+pin's upper or right edge; a position in brackets is a pin's centre. Pins
+on Metal3 are 0.72 x 0.20 um, pins on Metal2 0.20 x 0.72 um, at a pitch of
+0.84 um or more. The flow places every pin inside a fixed region of its
+edge (the middle of the west edge, the half of the east edge in front of
+the drive port's slice, the south edge under the spine), but the pin
+placer orders the pins inside their regions anew at each build. The pins
+of release 1.0 lay in the same regions at other positions, so the chip
+must take the pins of the release that it integrates from that release's
+hand-off abstract.
 
 =====  ======  =====================  ===============================================
 Edge   Layer   Span (um)              Pins
 =====  ======  =====================  ===============================================
-West   Metal3  3,823.6 to 4,337.9     ``m_axi_*``, ``rp_*``, ``clk`` (3,852.2),
-                                      ``reg_clk`` (3,857.3), ``reg_rst_n``
-                                      (4,063.1), ``rst_n`` (4,071.5)
-East   Metal3  46.9 to 1,008.1        ``dp1_*``
-East   Metal3  1,209.5 to 1,990.1     ``dp0_*``
-East   Metal3  2,088.1 to 3,049.3     ``dp3_*``
-East   Metal3  3,250.7 to 4,031.3     ``dp2_*``
-East   Metal3  4,129.3 to 4,909.9     ``dp4_*``
-East   Metal3  5,111.3 to 6,072.5     ``dp5_*``
-East   Metal3  6,170.5 to 6,951.1     ``dp6_*``
-East   Metal3  7,152.5 to 8,113.7     ``dp7_*``
+West   Metal3  3,823.6 to 4,337.9     ``m_axi_*``, ``rp_*``, ``clk`` (3,832.1),
+                                      ``reg_clk`` (3,887.5), ``reg_rst_n``
+                                      (4,099.2), ``rst_n`` (4,104.2)
+East   Metal3  45.3 to 1,008.1        ``dp1_*``
+East   Metal3  1,196.1 to 1,990.1     ``dp0_*``
+East   Metal3  2,086.5 to 3,049.3     ``dp3_*``
+East   Metal3  3,237.3 to 4,031.3     ``dp2_*``
+East   Metal3  4,129.3 to 4,923.3     ``dp4_*``
+East   Metal3  5,111.3 to 6,074.1     ``dp5_*``
+East   Metal3  6,170.5 to 6,964.5     ``dp6_*``
+East   Metal3  7,152.5 to 8,115.3     ``dp7_*``
 South  Metal2  15.3 to 834.3          ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``,
                                       ``test_mode``, ``scan_en``, ``scan_in``,
                                       ``scan_out``
@@ -93,19 +115,20 @@ South  Metal2  15.3 to 834.3          ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst
 The link layers should be placed in the same south-to-north order as their
 drive ports. The north edge has no pins.
 
-The slice's pins are all on Metal3, on its two long edges (hand-off
-abstract of run slice-17). The spans below are for a slice placed R0 and
-are mirrored about the slice's horizontal centre line in slices 2 and 3.
+The slice's pins are all on Metal3, on its two long edges (final layout
+of run slice-20, release 1.1). The spans below are for a slice
+placed R0 and are mirrored about the slice's horizontal centre line in
+slices 2 and 3.
 
 =====  =====================  ===============================================
 Edge   Span (um)              Pins
 =====  =====================  ===============================================
 West   1,166.7 to 1,994.3     ``hw_*``, ``hr_*``, ``el_*``, ``err_*``,
                               ``mbist_*``, ``clk`` (1,923.6), ``rst_n``
-                              (1,574.2), ``test_mode``, ``scan_en``,
+                              (1,601.0), ``test_mode``, ``scan_en``,
                               ``scan_in``, ``scan_out``
-East   1,201.9 to 1,982.5     ``dp0_*``
-East   39.4 to 1,000.5        ``dp1_*``
+East   1,188.5 to 1,982.5     ``dp0_*``
+East   37.7 to 1,000.5        ``dp1_*``
 =====  =====================  ===============================================
 
 The pins of both abstracts carry the antenna figures of the routed layout
@@ -437,7 +460,7 @@ domain is served normally. Each reset alone in mid-traffic, and an access
 in the first cycle after it, is covered by the bench runs ``reset_core``
 and ``reset_port``. Both passed on the RTL and on the slice's synthesized
 and final netlists in the slice's record and release runs of the release
-1.0 rebuild, and on the top's synthesized and final netlists in the top's
+1.1 rebuild, and on the top's synthesized and final netlists in the top's
 record run.
 
 4 Power
@@ -684,7 +707,7 @@ with DR bit 11 and STATUS bit 4 set, until ``rst_n`` is asserted.
 The bench's ``mbist`` run, which starts MBIST in mid-traffic and also
 reads IDCODE and BYPASS, passed on the RTL and on the slice's synthesized
 and final netlists in the slice's record and release runs of the release
-1.0 rebuild, and on the top's synthesized and final netlists in the top's
+1.1 rebuild, and on the top's synthesized and final netlists in the top's
 record run.
 
 6 Hand-off views
@@ -832,11 +855,14 @@ left intact.
 Both levels fill their standard-cell rows with ``sg13g2_fill_1`` and
 ``sg13g2_fill_2`` only, and place no decoupling cells. Neither level has
 Activ, poly or metal fill. The kit's density rules ran once on the slice's
-GDS of run slice-17 (``signoff/sgdma_slice_decks.toml``), and the table
-gives each layer's density over the slice against the rules' window. They
-ran once on the top's GDS of run top-14, with the four slices of run
-slice-19 merged in (``signoff/sgdma_top_decks.toml``), whose densities over
-the whole die are in the last column.
+GDS of run slice-17, release 1.0's (``signoff/sgdma_slice_decks.toml``),
+and the table gives each layer's density over the slice against the
+rules' window. They ran once on the top's GDS of run top-14, with the four
+slices of run slice-19 merged in (``signoff/sgdma_top_decks.toml``), whose
+densities over the whole die are in the last column. Runs top-14 and
+slice-19 lay out the RTL between the two releases, with review finding S25
+mended and S28 to S31 not yet. The density rules have not been run on
+release 1.1's runs slice-20 and top-15, whose flow adds no fill either.
 
 ==========  ===============  =========  ==========
 Layer       Rule             Slice      Top
@@ -870,28 +896,31 @@ Sign-off runs the kit's main DRC deck (590 rules) at both levels and leaves
 the kit's extra rules out, as it does in a release of over 10,000 cells.
 The kit's SRAMs are black boxes at both levels, and the top's DRC and LVS
 take the slice as a black box, backed by the slice's passing run. The
-table gives what was run and what was not. The slice's record and release
-runs are those of the release 1.0 rebuild; the top's extra rules and
-density ran on run top-14 of the current design, which differs from
-top-10 by the flow changes and the slice's RTL fix made after release 1.0.
+table gives what was run and what was not. The main deck, LVS and
+sign-off's antenna check are those of the release 1.1 rebuild (runs
+slice-20 and top-15). The extra rules and density ran only on the earlier
+layouts that the table names (section 7.1) and have not been run on runs
+slice-20 and top-15.
 
 ======================  ==================================  ==================================
-Check                   sgdma_slice (run slice-17)          sgdma_top (run top-10)
+Check                   sgdma_slice (run slice-20)          sgdma_top (run top-15)
 ======================  ==================================  ==================================
 Main DRC deck           pass in the record and release      pass in the record run
                         runs
-Extra DRC rules         pass on run slice-17, on their own  4 of 6 parts clean on run top-14;
-                        (signoff/sgdma_slice_decks.toml)    the front-end and LU.c rules did
-                                                            not end (section 7.3)
+Extra DRC rules         pass on run slice-17 of release     4 of 6 parts clean on run top-14;
+                        1.0, on their own                   the front-end and LU.c rules did
+                        (signoff/sgdma_slice_decks.toml);   not end (section 7.3); not run on
+                        not run on run slice-20             run top-15
 Density                 12 density rules fail on run        13 density rules fail on run
                         slice-17, since the slice has no    top-14, since neither level has
-                        fill (section 7.1)                  fill (section 7.1)
-LVS                     pass in both runs, 281,774          pass in the record run, 1,620,580
-                        instances, 38,862 nets and 1,137    instances, 53,004 nets and 3,107
+                        fill (section 7.1); not run on      fill (section 7.1); not run on
+                        run slice-20                        run top-15
+LVS                     pass in both runs, 282,287          pass in the record run, 1,618,872
+                        instances, 38,474 nets and 1,137    instances, 56,869 nets and 3,107
                         ports                               ports, the slice as a checked block
 Antenna (sign-off)      pass in both runs                   pass in the record run
 Own strict antenna      not run                             0 violations on the merged GDS of
-                                                            the release 1.0 rebuild, with no
+                                                            the release 1.1 rebuild, with no
                                                             credit for a diode that a partial
                                                             net reaches only through an upper
                                                             layer
@@ -904,7 +933,7 @@ skips some enclosure rules of the technology LEF.
 7.3 Open items
 --------------
 
-The items below are known and not closed (Sign-off of the design, section
+The items below are open in release 1.1 (Sign-off of the design, section
 4, and the pending list of the sign-off configuration). Apart from the
 density rules, which the release runs leave out, none fails a sign-off
 check that ran to a result.
@@ -912,42 +941,55 @@ check that ran to a result.
 ==================================  ==========================================================
 Item                                State
 ==================================  ==========================================================
-Top's release run                   Not yet run. The top's record run passed
-                                    (``SIGNOFF PASS``, 30 checks), and its ``--release``
-                                    run takes about three hours more.
-Top extra DRC rules and density     On run top-14 the main rules and four of the six
-                                    parts of extra rules ran clean, and 13 density rules
-                                    fail for lack of fill (section 7.1). The front-end
-                                    extra rules and the latch-up rules LU.c and LU.c1 had
-                                    not ended after nearly 4 hours and were stopped; the chip's
-                                    DRC must cover them (section 7.2).
-Slice density                       12 density rules fail on run slice-17 because the slice
-                                    has no fill. The chip must add fill over the block
-                                    (section 7.1).
+Top's release run                   Not run on any release. The top's record run passed on
+                                    release 1.1 (``SIGNOFF PASS``, 30 checks), and its
+                                    ``--release`` run takes about three hours more. The
+                                    slice's release run passed on release 1.1.
+Top extra DRC rules and density     Run only on run top-14 (section 7.1). There the main rules
+                                    and four of the six parts of extra rules ran clean, and 13
+                                    density rules fail for lack of fill. The front-end extra
+                                    rules and the latch-up rules LU.c and LU.c1 had not ended
+                                    after nearly 4 hours and were stopped. None of them has
+                                    run on run top-15. The chip's DRC must cover them (section
+                                    7.2).
+Slice extra rules and density       Run only on run slice-17 of release 1.0, where the extra
+                                    rules pass and 12 density rules fail because the slice has
+                                    no fill. Neither has run on run slice-20. The chip must
+                                    add fill over the block (section 7.1).
 Activity of the supply checks       Taken from the RTL dump of registers and ports only, so
                                     the IR and EM figures of section 4 are estimates.
-Protocol rules at gate level        The bench catches rules P3 and P7 broken at the ports,
-                                    but P2, P4 and P12 broken change nothing at the ports
-                                    and are caught only by assertions inside the RTL,
-                                    which are absent from gate-level simulation.
-Frame discarded at its lookup       Erratum of release 1.0 (design review S25). When a
-                                    frame is discarded in the cycle in which the inbound
-                                    mapper presents a lookup for it, the lookup is still
-                                    granted and walked, and the walk's result can be
-                                    taken for the next frame. The slice then asks for a
-                                    host write of 0 bytes, the AXI write channel waits
-                                    for W beats that never come, and inbound traffic
-                                    stops. The bench case ``make discarded-lookup`` fails
-                                    on it. A frame is discarded after a link, length or
-                                    mapping error, or when its tag is aborted. The RTL
-                                    after release 1.0 presents no lookup for a discarded
-                                    frame; its layouts (runs slice-19 and top-14) have
-                                    had no whole sign-off run yet.
-Placed slice utilization            53.1% on run slice-17 (release 1.0 rebuild), 0.1 point
-                                    over the floorplan check's window of 50% +/- 3. The
-                                    outline is unchanged.
-Top routing room                    The top's global route after the clock tree (run
-                                    top-10) stays over the adjusted capacity by 18,531
-                                    tracks on 8,825 edges. Detailed routing closes with no
-                                    marker.
+Protocol rules at gate level        The bench catches rules P3 and P7 broken at the ports, but
+                                    P2, P4 and P12 broken are caught only by assertions inside
+                                    the RTL, which are absent from gate-level simulation.
+                                    Traced at all 233 ports of the top (``make fault-ports``),
+                                    P2 and P12 broken change nothing, and P4 changes only the
+                                    order of two done log entries, which the interface leaves
+                                    free.
+Faults configuration                The slice's configuration with protocol rules broken in
+                                    the RTL (``signoff/sgdma_slice_faults.toml``) passed 7 of
+                                    7 on commit b282706, between the two releases, and has not
+                                    been run on release 1.1.
+Weaknesses of the directed cases    The bench's directed cases of review findings S28 to S31
+                                    (``make design-faults``) leave parts unjudged, among them
+                                    a TAP reset through ``tms``, a failing SRAM in the top's
+                                    MBIST engine and an abort that joins its tag's waiting end
+                                    on a port other than dp0 (``runs/design_faults.rst``,
+                                    section 3).
+Bench run ``reorder`` at seed 3     Fails with ``tag 3 spanned at most 7 elements, short of
+                                    the limit of 8``: at that seed the run's random traffic
+                                    does not reach the reorder limit. Sign-off runs the bench
+                                    at seed 1.
+Top routing room                    Globally routed once placed, before the clock tree, the
+                                    top stays over the adjusted capacity: the router's
+                                    congestion report of run top-15 sums 22,682 tracks over it
+                                    in 10,002 gcells, and every edge has free tracks. Detailed
+                                    routing closes with no router marker and no wiring fault.
 ==================================  ==========================================================
+
+Release 1.0 also carries five faults of its RTL that release 1.1 mends
+(design review findings S25 and S28 to S31). Among them, a frame discarded
+in the cycle in which the inbound mapper presents a lookup for it can stop
+inbound traffic (bench case ``make discarded-lookup``). Release 1.0's
+placed slice utilization of 53.1% (run slice-17) lay 0.1 point over the
+floorplan check's window of 50% +/- 3; release 1.1 places the slice at
+52.6% (run slice-20), inside it.
