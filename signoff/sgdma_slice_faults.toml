@@ -39,6 +39,19 @@ fails = "bench"
 patch = "tests/faults/read_error_first_slot.patch"
 fails = "bench"
 
+# Caught only by the model's count of FRAME_LEN entries, one for each frame
+# or request of a bad length: a zero-length request logged twice
+[[fault]]
+patch = "tests/faults/zero_length_error_held.patch"
+fails = "bench"
+
+# This patch changes the bench, not the design. The count of FRAME_LEN entries
+# must fail when an entry that the bench expects never comes, with one of the
+# same port and tag seen.
+[[fault]]
+patch = "tests/faults/frame_len_counted_twice.patch"
+fails = "bench"
+
 # This patch changes the bench, not the design. The walk turns case must
 # fail once its rounds no longer meet at the element channel.
 [[fault]]

@@ -372,12 +372,16 @@ package sgdma_tb_pkg;
     // Reference model
     // =========================================================================
 
+    // An error kind is one cause, drive port and tag. For FRAME_LEN, which is
+    // logged once for each frame or request that fails the length check,
+    // expected counts those frames and requests.
     typedef struct {
         int cause;
         int port;
         int tag;
         bit required;
         int seen;
+        int expected;
     } error_kind_t;
 
     class sgdma_request;
@@ -704,6 +708,9 @@ package sgdma_tb_pkg;
                 if (error_kinds[i].cause == cause && error_kinds[i].port == port
                     && error_kinds[i].tag == tag) begin
                     error_kinds[i].required = error_kinds[i].required | required;
+                    if (cause == CAUSE_FRAME_LEN) begin
+                        error_kinds[i].expected++;
+                    end
                     return;
                 end
             end
@@ -712,6 +719,7 @@ package sgdma_tb_pkg;
             kind.tag      = tag;
             kind.required = required;
             kind.seen     = 0;
+            kind.expected = (cause == CAUSE_FRAME_LEN) ? 1 : 0;
             error_kinds.push_back(kind);
         endfunction
 
@@ -738,6 +746,11 @@ package sgdma_tb_pkg;
                     && error_kinds[i].tag == tag
                     && (error_kinds[i].port == port || error_kinds[i].port == ANY_PORT)) begin
                     error_kinds[i].seen++;
+                    if (error_kinds[i].cause == CAUSE_FRAME_LEN
+                        && error_kinds[i].seen > error_kinds[i].expected) begin
+                        fail($sformatf("FRAME_LEN port %0d tag %0d logged %0d times for %0d frames or requests of a bad length, each logged once",
+                                       port, tag, error_kinds[i].seen, error_kinds[i].expected));
+                    end
                     return;
                 end
             end
@@ -791,9 +804,10 @@ package sgdma_tb_pkg;
             return count;
         endfunction
 
-        // Required kinds must have been seen and are then forgotten. Allowed
-        // ones stay until their tag starts again, because an aborted frame
-        // can be logged after the abort completes.
+        // Required kinds must have been seen, FRAME_LEN ones once for each
+        // frame or request expected, and are then forgotten. Allowed ones stay
+        // until their tag starts again, because an aborted frame can be
+        // logged after the abort completes.
         function void check_errors_seen(string phase);
             error_kind_t kept[$];
             if (write_resp_logged != failed_write_bursts || read_resp_logged != failed_read_bursts) begin
@@ -810,6 +824,10 @@ package sgdma_tb_pkg;
                     fail($sformatf("%s: expected error log entry %s port %0d tag %0d never came",
                                    phase, cause_name(error_kinds[i].cause), error_kinds[i].port,
                                    error_kinds[i].tag));
+                end else if (error_kinds[i].required && error_kinds[i].seen < error_kinds[i].expected) begin
+                    fail($sformatf("%s: FRAME_LEN port %0d tag %0d logged %0d times for %0d frames or requests of a bad length",
+                                   phase, error_kinds[i].port, error_kinds[i].tag, error_kinds[i].seen,
+                                   error_kinds[i].expected));
                 end
                 if (!error_kinds[i].required) begin
                     kept.push_back(error_kinds[i]);
