@@ -966,9 +966,10 @@ Protocol rules at gate level        The bench catches rules P3 and P7 broken at 
                                     order of two done log entries, which the interface leaves
                                     free.
 Faults configuration                The slice's configuration with protocol rules broken in
-                                    the RTL (``signoff/sgdma_slice_faults.toml``) passed 7 of
-                                    7 on commit b282706, between the two releases, and has not
-                                    been run on release 1.1.
+                                    the RTL (``signoff/sgdma_slice_faults.toml``) has not been
+                                    run on release 1.1 itself. It passed 9 of 9 on commit
+                                    d9acce6, which has release 1.1's RTL and the bench since
+                                    the release (``runs/frame_len_count.rst``).
 Weaknesses of the directed cases    The bench's directed cases of review findings S28 to S31
                                     (``make design-faults``) leave parts unjudged, among them
                                     a TAP reset through ``tms``, a failing SRAM in the top's

@@ -107,8 +107,8 @@ of the current commit with their reasons.
 |---|---|
 | Top's `--release` run | Not yet run on any release. It takes about as long as the top's whole run (about three hours). The slice's passed on release 1.1. |
 | Protocol rules P2, P4 and P12 | Broken, they are caught only by assertions inside the RTL, which gate-level simulation lacks. Traced at all 233 ports of the top (`make fault-ports`), P2 and P12 change nothing, and P4 changes only the order of two done log entries, which the interface leaves free (`runs/fault_ports.rst`). |
-| Faults configuration | `signoff/sgdma_slice_faults.toml` passed 7 of 7 on commit b282706 and was not run on release 1.1. |
-| Weaknesses of the directed cases | The cases of S28 to S31 leave parts unjudged, among them a TAP reset through `tms`, a failing SRAM in the top's engine and an abort joining its tag's queued end on more than one port (`runs/design_faults.rst`, section 3). |
+| Faults configuration | Not run on release 1.1 itself. `signoff/sgdma_slice_faults.toml` passed 9 of 9 on commit d9acce6, whose RTL is release 1.1's, with the bench since the release (`runs/frame_len_count.rst`). |
+| Weaknesses of the directed cases | The cases of S28 to S31 leave parts unjudged, among them a TAP reset through `tms`, a failing SRAM in the top's engine and an abort joining its tag's queued end on more than one port (`runs/design_faults.rst`, section 3). Of the error log's causes only `FRAME_LEN`, `WRITE_RESP` and `READ_RESP` are counted, so a second entry of another cause passes, and the one zero-length transfer request goes to drive port 5 alone (`runs/frame_len_count.rst`, section 4). |
 | Bench run `reorder` at seed 3 | It fails with `tag 3 spanned at most 7 elements, short of the limit of 8`: at that seed the random traffic does not reach the reorder limit. Sign-off runs the bench at seed 1. |
 | Top's extra DRC rules and density | On the top's GDS of run top-14 the main rules and four of the six parts of extra rules ran clean; the front-end extra rules and the latch-up rules LU.c and LU.c1 did not end within the working day. The slice's extra rules pass. 12 density rules fail on the slice and 13 on the top for lack of fill, which the chip must add (`runs/decks_beyond_release.rst`, `doc/integration.rst`, section 7). |
 
@@ -125,7 +125,10 @@ completed while one of its frames is open, and a phase of the `registers`
 run with all 16 entries of the command table in use, which catches two
 mutants that had survived (`runs/design_faults.rst`, section 5). With
 them the top's mutant check catches 27 of 30 and 19 of 20 in CI. The
-release's sign-off bench ran without these changes.
+bench's model now also counts `FRAME_LEN` entries, each frame or request
+of a bad length logged once, so that a zero-length request logged twice
+fails the errors run (`runs/frame_len_count.rst`). The release's sign-off
+bench ran without these changes.
 
 ## Building and testing
 
